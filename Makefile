@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   $(if $(LANES),VERILOG_TOP_PARAMS="LANES $(LANES)")
 
 .PHONY: all inputs synth floorplan place cts route finish eco views ci-flow \
-        check-floorplan check-routed signoff-early count
+        check-floorplan check-routed signoff-early count model signoff
 
 all: finish
 
@@ -131,6 +131,29 @@ ci-flow: check-floorplan signoff-early
 count:
 	$(MAKE) --no-print-directory synth BUILD=build/magway_ilf_lanes$(LANES) LANES=$(LANES)
 	@grep -E " cells$$|Chip area" $(abspath build/magway_ilf_lanes$(LANES))/orfs/reports/asap7/magway_ilf/base/synth_stat.txt | tail -2
+
+# ----------------------------------------------------------------------------
+# Reference model outputs
+# ----------------------------------------------------------------------------
+
+# Test vectors in tests/cases and the generated ROM and class-map RTL
+model:
+	python3 model/gen_cases.py
+	python3 model/gen_rom.py
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+
+# Everything from a clean checkout: the flow to GDS, the ECO round, the
+# hand-off views, the sign-off command on the routed block and the project's
+# own checks. The checks run whatever the command's verdict, and the target
+# fails if either does.
+signoff: eco views
+	@status=0; \
+	signoff run signoff/magway_ilf.toml || status=1; \
+	$(MAKE) --no-print-directory check-routed check-scan check-x check-vt check-clock || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_repair.tcl    SRAM clocks, port budgets and repair after the tree
+# clock_repair.tcl    SRAM clocks, scan order, port budgets and repair after the tree
 # ============================================================================
 
 source /opt/signoff/sdc.tcl
@@ -85,6 +85,14 @@ dict for {name net_name} $::flow_sram_clocks {
   set arrival [get_property [get_pins $name/clk] arrival_min_rise]
   utl::info FLW 974 [format "%s clock %.1f ps against the registers' mean (fast)" $name [expr {$arrival - $mean}]]
 }
+
+# ----------------------------------------------------------------------------
+# Scan chains along the tree
+# ----------------------------------------------------------------------------
+
+source [file join $::env(FLOW_DIR) scan_restitch.tcl]
+global_connect
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Constraints against the built tree

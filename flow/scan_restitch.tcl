@@ -1,0 +1,168 @@
+# ============================================================================
+# scan_restitch.tcl    Scan chains stitched again along the built clock tree
+# ============================================================================
+
+# Chains stitched by location alone hop between gated and free branches of
+# the tree, and most of the hold misses after the tree were such steps from
+# a scan output to the next scan input. Here the registers of each domain
+# are taken leaf net by leaf net, latest clock arrival first, and by
+# location within a leaf net, so that no step captures on a later clock
+# than it launches on. The chains keep their ports, port buffers and count.
+
+source [file join [file dirname [info script]] scan_chains.tcl]
+set block [ord::get_db_block]
+
+# Net that feeds the first scan input of a chain, through the port buffers
+proc chain_head {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SI"} { return $net }
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$next eq "NULL"} break
+    set net $next
+  }
+  return "NULL"
+}
+
+# Load that takes a chain's last scan output towards scan_out: the port
+# itself, or the input of the port buffer nearest the last register
+proc chain_tail {bterm} {
+  set load $bterm
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return $load }
+    set load [$inst findITerm A]
+    set net [$load getNet]
+  }
+  return $load
+}
+
+# Buffers left without a load on the nets that scan inputs were taken from,
+# with their nets, back towards the register that drove them
+proc remove_dead_buffers {nets} {
+  set removed 0
+  set gone {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $gone $net] || [$net getBTermCount] > 0} continue
+    set driver "NULL"
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+    }
+    if {$loads > 0 || $driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    dict set gone $net 1
+    if {$input ne "NULL"} { lappend nets $input }
+    incr removed
+  }
+  return $removed
+}
+
+# ----------------------------------------------------------------------------
+# Order along the tree
+# ----------------------------------------------------------------------------
+
+set leaves {clk {} hclk {}}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm CLK]
+  set root [clock_root $clock]
+  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]
+  lassign [$inst getLocation] x y
+  dict lappend leaves $root [list [[$clock getNet] getName] $arrival $x $y $inst]
+}
+
+proc tree_order {entries} {
+  set members {}
+  set sums {}
+  foreach entry $entries {
+    lassign $entry leaf arrival x y inst
+    dict lappend members $leaf [list $x $y $inst]
+    dict set sums $leaf [expr {[dict exists $sums $leaf] ? [dict get $sums $leaf] + $arrival : $arrival}]
+  }
+  set keyed {}
+  dict for {leaf list} $members {
+    lappend keyed [list [expr {[dict get $sums $leaf] / [llength $list]}] $leaf]
+  }
+  set order {}
+  foreach entry [lsort -real -decreasing -index 0 $keyed] {
+    foreach member [lsort -integer -index 0 [lsort -integer -index 1 [dict get $members [lindex $entry 1]]]] {
+      lappend order [lindex $member 2]
+    }
+  }
+  return $order
+}
+
+set chains {}
+set clk_order [tree_order [dict get $leaves clk]]
+set length [expr {int(ceil([llength $clk_order] / 7.0))}]
+for {set chain 0} {$chain < 7} {incr chain} {
+  lappend chains [list $chain clk [lrange $clk_order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]]
+}
+lappend chains [list 7 hclk [tree_order [dict get $leaves hclk]]]
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+# Ports ends first, before any scan input moves
+set ends {}
+foreach entry $chains {
+  set chain [lindex $entry 0]
+  set head [chain_head [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  set tail [chain_tail [$block findBTerm "scan_out\[$chain\]"]]
+  if {$head eq "NULL"} {
+    utl::error FLW 955 "Chain $chain: scan_in\[$chain\] reaches no scan input"
+  }
+  lappend ends [list $head $tail]
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains_tree.txt w]
+set released {}
+foreach entry $chains end $ends {
+  lassign $entry chain root members
+  lassign $end previous tail
+
+  set last [expr {[llength $members] - 1}]
+  for {set index $last} {$index >= 0 && [first_stage [lindex $members $index] $root]} {incr index -1} {}
+  if {$index < 0} {
+    utl::error FLW 952 "Chain $chain holds only first stages"
+  }
+  if {$index != $last} {
+    set tail_inst [lindex $members $index]
+    set members [linsert [lreplace $members $index $index] end $tail_inst]
+  }
+
+  foreach inst $members {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} { lappend released [$si getNet] }
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  if {[$tail getNet] ne "NULL"} { lappend released [$tail getNet] }
+  $tail disconnect
+  $tail connect $previous
+  puts $report [format "%d %s %d %s %s" $chain $root [llength $members] \
+    [[lindex $members 0] getName] [[lindex $members end] getName]]
+  utl::info FLW 956 "Chain $chain: [llength $members] $root registers along the tree"
+}
+close $report
+utl::info FLW 957 "[remove_dead_buffers [lsort -unique $released]] buffers left without loads removed"
