@@ -5,6 +5,9 @@
 DESIGN_JSON ?= design.json
 BUILD       ?= build/magway_ilf
 NUM_CORES   ?= 8
+# Detailed routing is most of the run and scales with threads; its thread
+# count is pinned on its own, since results repeat only at a fixed count
+ROUTE_CORES ?= 12
 FLOW_HOME   ?= /opt/orfs/flow
 LANES       ?=
 OVERRIDE    ?=
@@ -64,10 +67,10 @@ cts: place
 	$(ORFS) cts
 
 route: cts
-	$(ORFS) route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
 finish: route
-	$(ORFS) finish
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 	@cmp -s $(RESULTS)/6_final.odb $(WORK)/final.odb || cp $(RESULTS)/6_final.odb $(WORK)/final.odb
 	@cmp -s $(RESULTS)/6_final.gds $(WORK)/final.gds || cp $(RESULTS)/6_final.gds $(WORK)/final.gds
 

@@ -205,7 +205,11 @@ reset.
    =========  =========  ===========  ===================================
 
 Every register is a scan flop. Chains do not cross clock domains and do not
-end on a synchronizer's first stage. Clock gates are ASAP7 ICG cells behind
+end on a synchronizer's first stage. They are stitched by location after
+placement and stitched again once the clock tree is built: each domain's
+registers are then taken leaf clock net by leaf clock net, the latest
+arrival first, and by location within a leaf net, so that no step of a
+chain captures on a later clock than it launches on. Clock gates are ASAP7 ICG cells behind
 a wrapper, with their test enable driven from ``test_mode``, and gate the
 column delay, window, lanes and line-buffer staging.
 

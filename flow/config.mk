@@ -81,16 +81,17 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_checks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Gated and free branches are balanced level by level. Their spread at FF
-# stays over 100 ps all the same, which hold repair pays for
+# stays near 100 ps all the same; the scan chains are stitched again along
+# the tree (clock_repair.tcl), so that hold repair pays for functional
+# paths only
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels
 export HOLD_SLACK_MARGIN      = 10
 
-# The placed block misses setup by up to 190 ps in logic depth that only the
-# RTL can remove. Repair after the tree and at global route leaves misses
-# down to -150 ps to the RTL and works on the worst 5% beyond, so that its
-# time goes to hold.
-export SETUP_SLACK_MARGIN     = -150
-export TNS_END_PERCENT        = 5
+# The placed block misses setup by up to 57 ps on 35 endpoints (run 008),
+# within reach of sizing and buffering, so repair after the tree and at
+# global route works on every violating endpoint
+export SETUP_SLACK_MARGIN     = 0
+export TNS_END_PERCENT        = 100
 export SKIP_LAST_GASP         = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/clock_repair.tcl
