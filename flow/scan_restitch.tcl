@@ -8,6 +8,12 @@
 # are taken leaf net by leaf net, latest clock arrival first, and by
 # location within a leaf net, so that no step captures on a later clock
 # than it launches on. The chains keep their ports, port buffers and count.
+#
+# Leaf nets follow each other in order of arrival wherever they lie, so a
+# step between leaf nets may cross the die. On run 008's tree such a wire
+# loaded a register's output with 40 fF and made a functional path 236 ps
+# slower. A step longer than 20 um therefore leaves through a buffer of its
+# own beside the launching register.
 
 source [file join [file dirname [info script]] scan_chains.tcl]
 set block [ord::get_db_block]
@@ -30,22 +36,47 @@ proc chain_head {net} {
 }
 
 # Load that takes a chain's last scan output towards scan_out: the port
-# itself, or the input of the port buffer nearest the last register
+# itself, or the input of the port buffer nearest the last register, as far
+# back as the buffers drive nothing else. A port buffer that also drives
+# functional loads stays with the register that it serves.
 proc chain_tail {bterm} {
   set load $bterm
   set net [$bterm getNet]
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     set driver "NULL"
+    set loads [$net getBTermCount]
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
     }
-    if {$driver eq "NULL"} break
+    if {$driver eq "NULL" || $loads != 1} break
     set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} { return $load }
+    if {![string match BUF* [[$inst getMaster] getName]]} break
     set load [$inst findITerm A]
     set net [$load getNet]
   }
   return $load
+}
+
+# Driver of every input pin other than a scan input, as a list
+proc functional_drivers {} {
+  set drivers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { set driver [$bterm getName] }
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      } elseif {[[$iterm getMTerm] getName] ne "SI" && ![string match scan_hop_* [[$iterm getInst] getName]]} {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    foreach load $loads { lappend drivers $load $driver }
+  }
+  return $drivers
 }
 
 # Buffers left without a load on the nets that scan inputs were taken from,
@@ -122,7 +153,10 @@ lappend chains [list 7 hclk [tree_order [dict get $leaves hclk]]]
 # Stitching
 # ----------------------------------------------------------------------------
 
-# Ports ends first, before any scan input moves
+# Every functional pin keeps its driver; this is compared after stitching
+set functional_before [functional_drivers]
+
+# Chain ends first, before any scan input moves
 set ends {}
 foreach entry $chains {
   set chain [lindex $entry 0]
@@ -136,6 +170,27 @@ foreach entry $chains {
 
 set report [open $::env(REPORTS_DIR)/scan_chains_tree.txt w]
 set released {}
+set hop_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set hop_length [expr {20 * [$block getDbUnitsPerMicron]}]
+set hops 0
+
+# Net that takes a step from the launching register to a scan input or
+# port at (x, y): its own output, or a buffer beside it for a long step
+proc step_source {launch net x y} {
+  global hop_master hop_length hops
+  if {$launch eq ""} { return $net }
+  lassign [$launch getLocation] lx ly
+  if {abs($x - $lx) + abs($y - $ly) <= $hop_length} { return $net }
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $hop_master scan_hop_$hops]
+  $buffer setLocation $lx $ly
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set source [odb::dbNet_create $block scan_hop_$hops]
+  [$buffer findITerm Y] connect $source
+  incr hops
+  return $source
+}
 foreach entry $chains end $ends {
   lassign $entry chain root members
   lassign $end previous tail
@@ -150,19 +205,42 @@ foreach entry $chains end $ends {
     set members [linsert [lreplace $members $index $index] end $tail_inst]
   }
 
+  set launch ""
   foreach inst $members {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} { lappend released [$si getNet] }
     $si disconnect
-    $si connect $previous
+    lassign [$inst getLocation] x y
+    $si connect [step_source $launch $previous $x $y]
     set previous [[$inst findITerm QN] getNet]
+    set launch $inst
   }
   if {[$tail getNet] ne "NULL"} { lappend released [$tail getNet] }
   $tail disconnect
-  $tail connect $previous
+  if {[string match *dbBTerm* $tail]} {
+    set box [$tail getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  } else {
+    lassign [[$tail getInst] getLocation] x y
+  }
+  $tail connect [step_source $launch $previous $x $y]
   puts $report [format "%d %s %d %s %s" $chain $root [llength $members] \
     [[lindex $members 0] getName] [[lindex $members end] getName]]
   utl::info FLW 956 "Chain $chain: [llength $members] $root registers along the tree"
 }
 close $report
+
+set functional_after [dict create {*}[functional_drivers]]
+set moved 0
+foreach {load driver} $functional_before {
+  if {![dict exists $functional_after $load] || [dict get $functional_after $load] ne $driver} {
+    if {$moved < 10} { puts "  $load was driven by $driver" }
+    incr moved
+  }
+}
+if {$moved} {
+  utl::error FLW 959 "Stitching changed the drivers of $moved functional pins"
+}
 utl::info FLW 957 "[remove_dead_buffers [lsort -unique $released]] buffers left without loads removed"
+utl::info FLW 958 "$hops steps longer than 20 um leave through a buffer of their own"
