@@ -170,25 +170,27 @@ foreach entry $chains {
 
 set report [open $::env(REPORTS_DIR)/scan_chains_tree.txt w]
 set released {}
-set hop_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set hop_length [expr {20 * [$block getDbUnitsPerMicron]}]
-set hops 0
+# The flow sources this file inside a procedure, so the settings that the
+# procedure below shares are global
+set ::scan_hop_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set ::scan_hop_length [expr {20 * [$block getDbUnitsPerMicron]}]
+set ::scan_hops 0
 
 # Net that takes a step from the launching register to a scan input or
 # port at (x, y): its own output, or a buffer beside it for a long step
 proc step_source {launch net x y} {
-  global hop_master hop_length hops
   if {$launch eq ""} { return $net }
   lassign [$launch getLocation] lx ly
-  if {abs($x - $lx) + abs($y - $ly) <= $hop_length} { return $net }
+  if {abs($x - $lx) + abs($y - $ly) <= $::scan_hop_length} { return $net }
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $hop_master scan_hop_$hops]
+  set hops $::scan_hops
+  set buffer [odb::dbInst_create $block $::scan_hop_master scan_hop_$hops]
   $buffer setLocation $lx $ly
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
   set source [odb::dbNet_create $block scan_hop_$hops]
   [$buffer findITerm Y] connect $source
-  incr hops
+  incr ::scan_hops
   return $source
 }
 foreach entry $chains end $ends {
@@ -243,4 +245,4 @@ if {$moved} {
   utl::error FLW 959 "Stitching changed the drivers of $moved functional pins"
 }
 utl::info FLW 957 "[remove_dead_buffers [lsort -unique $released]] buffers left without loads removed"
-utl::info FLW 958 "$hops steps longer than 20 um leave through a buffer of their own"
+utl::info FLW 958 "$::scan_hops steps longer than 20 um leave through a buffer of their own"

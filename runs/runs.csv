@@ -8,3 +8,4 @@ run,rtl,lanes,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area
 007-standin-to-gds,stand-in outside the repository,-,GDS + views,+9.0,0,-9.8,0 (global route),0 (detailed route),2436 (start),17564,runs/007-standin-to-gds.rst
 005-global-route,third RTL snapshot,3,global route (repair unfinished),,,,0 (every layer),,,,runs/005-clock-tree.rst
 008-placed-retimed,commit 5dd269e (rebalanced),3,detailed placement,-57.3,-826.9,-14.2,0.194 (global placement),,19088 (placed),124805,runs/008-placed-retimed.rst
+009-eco-standin,stand-in outside the repository,-,ECO round (267 hold buffers),-103.2,-1137,,,0 (detailed route),,17831,runs/009-eco-standin.rst
