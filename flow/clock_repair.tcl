@@ -72,7 +72,7 @@ dict for {name net_name} $::flow_sram_clocks {
   $buffer setLocation [expr {$x + $side * round(3.0 * $micron)}] [expr {$y - round(1.0 * $micron)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [lindex $best 1]
-  set clock_net [odb::dbNet_create $block sram_clock_$label]
+  set clock_net [odb::dbNet_create $block sram_clock_net_$label]
   [$buffer findITerm Y] connect $clock_net
   $pin connect $clock_net
   utl::info FLW 972 [format "%s clock from %s, %.1f um away" $name [[lindex $best 1] getName] \

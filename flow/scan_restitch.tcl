@@ -183,12 +183,14 @@ proc step_source {launch net x y} {
   lassign [$launch getLocation] lx ly
   if {abs($x - $lx) + abs($y - $ly) <= $::scan_hop_length} { return $net }
   set block [ord::get_db_block]
+  # Instance and net take different names: a Verilog netlist holds both in
+  # one name space
   set hops $::scan_hops
   set buffer [odb::dbInst_create $block $::scan_hop_master scan_hop_$hops]
   $buffer setLocation $lx $ly
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
-  set source [odb::dbNet_create $block scan_hop_$hops]
+  set source [odb::dbNet_create $block scan_hop_net_$hops]
   [$buffer findITerm Y] connect $source
   incr ::scan_hops
   return $source
