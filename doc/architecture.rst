@@ -14,6 +14,10 @@ register. It is hardened as one flat ASAP7 block, ``magway_ilf``, closed at
 :doc:`interface`, the filter arithmetic in :doc:`function` and the internal
 streams in :doc:`units`.
 
+The RTL is frozen at commit ``5dd269e``. A later change to ``rtl/`` needs a
+reason from a timing or sign-off report, a review finding or a failing test,
+and the run that calls for it is named in ``runs/``.
+
 1 Operating Point
 =================
 

@@ -6,61 +6,80 @@ sample per lane per cycle, and sends the filtered samples east exactly 8 cycles 
 the window register. It is hardened as one flat ASAP7 block, `magway_ilf`, with six SRAM macros,
 for a compute clock of 943 ps at SS, 0.63 V, 100 C.
 
-![Placement density of run 004, SRAMs at the west end](doc/images/layout.png)
+![Placement density of run 008, SRAMs at the west end](doc/images/layout.png)
 
 ## Targets and results
 
 The table gives each target against the latest measured figure and the run that produced it. The
-figures come from the commits named in the runs' records. Figures that rest on the SRAMs'
-typical-only timing views are estimates.
+figures come from the commits named in the runs' records (RTL of commit `5dd269e`, flow of commits
+`2f7e5d9` to `066f8b6`). Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target                               | Specified                 | Measured                                   | Source                         |
 |--------------------------------------|---------------------------|--------------------------------------------|--------------------------------|
-| Compute clock at SS, 0.63 V, 100 C   | 943 ps                    | placed WNS -188.2 ps, TNS -59.3 ns         | run 004 (RTL before retiming)  |
-| Fabric clock                         | 2.5 ns                    | met at placement                           | run 004                        |
+| Compute clock at SS, 0.63 V, 100 C   | 943 ps                    | placed WNS -57.3 ps, TNS -826.9 ps (35 endpoints); 0.0 ps after the tree and repair, at placement parasitics | runs 008 and 010 |
+| Placed WNS of the trial netlist      | no worse than -47 ps      | -57.3 ps                                   | run 008                        |
+| Fabric clock                         | 2.5 ns                    | met at placement and after the tree        | runs 008 and 010               |
 | Throughput (workload run)            | at least 3.0 Gsample/s    | 3.163 Gsample/s                            | sign-off bench                 |
 | Latency, window register to east     | at most 10 cycles, equal  | 8 cycles in every format and component     | sign-off bench (`latency` run) |
-| Cells                                | about 50,000              | 133,656 synthesized, 141,022 placed        | runs 003 and 004               |
-| Outline                              | about 1.5:1, E-W          | 317.952 x 216.000 um die, 1.47:1           | run 004                        |
-| Starting utilization                 | 52%                       | 52.0% (53.5% placed)                       | run 004                        |
-| SLVT share                           | at most 32% of cells      | 7.9% placed                                | run 004                        |
-| Signal layers                        | M1 to M7, every third M7 track left to the top | checked at placement   | floorplan check, run 004       |
-| Power layers                         | M8 and M9                 | straps on M9 only (pins), via stacks below; no M8 straps yet | run 004 |
-| Static IR drop                       | at most 3% per rail       | not measured yet                           | -                              |
+| Cells                                | about 50,000              | 125,751 synthesized, 124,805 placed        | run 008                        |
+| Outline                              | about 1.5:1, E-W          | 318.38 x 213.84 um die, 1.49:1             | run 008                        |
+| Starting utilization                 | 52%                       | 52.4% placed                               | run 008                        |
+| SLVT share                           | at most 32% of cells      | 11.0% placed                               | run 008                        |
+| Signal layers                        | M1 to M7, every third M7 track left to the top | checked at placement   | floorplan check, run 008       |
+| Power layers                         | M8 and M9                 | straps on M9 only (pins), via stacks below; no M8 straps | run 008             |
+| Hold buffers after the tree          | budgeted (finding R9)     | 2,370 (13,891 on run 005's tree)           | run 010                        |
+| Macro clocks ahead of their registers| about 30 ps (finding R9)  | five SRAMs 30 to 64 ps ahead at FF, `u_lb_chroma1` 22 ps behind | run 010     |
+| Static IR drop                       | at most 3% per rail       | not measured on the block                  | -                              |
 | Bench coverage                       | 90% lines and branches    | 99.8% lines, 99.6% branches                | sign-off coverage              |
 | Mutants caught                       | 26 of 30, 14 of 20 control| 29 of 30, 20 of 20                         | sign-off mutants               |
 
 ## Status
 
 The block is not signed off. The RTL, testbench, model and constraints are complete, and the
-flow runs through placement; clock tree, routing, GDS and the full `signoff run` are the next work.
+flow runs through the clock tree and its repair on the real block; routing, GDS, the hand-off
+views and the full `signoff run` on the real block are the next work.
+
+RTL freeze: the RTL of commit `5dd269e` is frozen. Its placement and clock tree (runs 008 and 010)
+call for no RTL change: the 35 placed setup misses were sizing and buffering misses and were
+repaired after the tree. A later RTL change needs a reason from a report, a review or a failing
+test, and is named in `runs/`.
 
 Closed:
 - Every unit of the specification in RTL, bit-exact against the model in all 12 bench runs, with
   the review findings R1 to R10 and S1 to S6 covered by their tests (`doc/design_review.rst`).
 - `signoff run --only lock,design,bench,coverage,mutants` passes.
-- `signoff run --early` on the placed database passes its checks (lock, placement, exceptions,
-  constrained, sdc; verdict PARTIAL), and the floorplan and scan check passes.
-- `.ci/run` passed on a fresh clone in about an hour (run 006).
-- The project's own checks (`make check-scan check-x check-vt check-clock`) pass on the placed and
-  clock-tree databases of run 004, and each was seen to fail on a bad input.
+- `signoff run --early` on the placed database of run 008 passes its checks (lock, placement,
+  exceptions, constrained, sdc; verdict PARTIAL), and the floorplan and scan check passes.
+- `.ci/run` passed on a fresh clone of commit `2f7e5d9` in 52 minutes, with an empty home folder.
+- Clock tree on the real block (run 010): after the tree, setup repair on every violating endpoint
+  and hold repair leave no setup or hold miss at placement parasitics. The scan chains are stitched
+  again along the built tree: on run 004's tree that took the hold misses before repair from 7,523
+  to 962, and on run 010's the repair inserted 2,370 hold buffers against 13,891 in run 005. The
+  stitching checks that every functional pin keeps its driver.
+- The ECO stage runs as a scripted stage (run 009, on the stand-in): repair, legalization of new
+  cells only, routing to zero markers, final report and GDS.
+- The project's own checks (`make check-scan check-x check-vt check-clock`) each were seen to fail
+  on a bad input; the scan shift check also caught a real fault (a net and an instance of one name,
+  which no Verilog netlist can hold) in the first clock-tree database of run 010.
 
 Open:
-- Setup timing. The first placement (run 004) missed by 188 ps in the lanes' second stage. The lane,
-  front end and classifier were then rebalanced in the RTL (lane stages now have at least 266 ps at
-  synthesis), but the classifier's gradient and CDEF cost paths still have only 85 to 140 ps at
-  synthesis, and the rebalanced RTL has not been placed timing-driven yet. `signoff/pending` holds
-  the placed miss.
-- Power grid. The straps are on M9 alone, since an M8 strap of the other net would short the via
-  stacks under every M9 strap; the specification asks for M8 and M9. On the stand-in of run 007
-  the flow's own IR analysis gave 18.0 mV (VDD) and 20.3 mV (VSS) against the 18.9 mV limit.
-- Cell count. The block is about 2.7 times the planned 50,000 cells: each lane has 12 real 8 by 14
+- Routing, GDS, hand-off views and the full `signoff run` on the real block. Detailed routing of
+  the stand-in (17,564 cells) took 1 h 45 min on 2 threads; the real block is expected to need
+  about two hours on the 12 threads that the route stage is pinned to.
+- Setup timing: the trial-netlist target (placed WNS no worse than -47 ps) is missed by 10.3 ps at
+  placement. Routed timing is unmeasured; `signoff/pending` holds the figure.
+- Clock tree: the skew is 158 ps at FF and 166 ps at SS (run 010), so hold repair pays for the
+  spread of the tree. `u_lb_chroma1` gets its clock 22 ps after the registers' mean at FF, since
+  the nearest early net of the tree lies 83 um away; finding R9 asks for it to be ahead.
+- Power grid. The straps are on M9 alone: an M8 strap runs along the M2 rails and would cut off
+  every rail of the other net beneath it from the grid (the floorplan stage stops with PDN-0179);
+  the specification asks for M8 and M9. On the stand-in of run 007 the flow's own IR analysis gave
+  18.0 mV (VDD) and 20.3 mV (VSS) against the 18.9 mV limit.
+- ECO round: on the stand-in, its 267 hold buffers took setup from -20 to -103 ps under the
+  setup margin of that time (run 009); not yet run with the present settings or on the real block.
+- Cell count. The block is about 2.5 times the planned 50,000 cells: each lane has 12 real 8 by 14
   multipliers and 12 CDEF constraints (about 19,000 cells a lane), and the classifier takes about
   32,000. The sign-off size bar (1.5 times the limits file's 100,000) is met.
-- Clock tree, routing, GDS, hand-off views and the full sign-off run have not been completed on the
-  real RTL. The clock tree was built once on the placement of run 004 (run 005), where the SRAM
-  clock pins first arrived up to 374 ps late and now get a buffer of their own. Static IR drop,
-  routed timing, hold at FF, power, DRC and LVS are unmeasured.
 - The synchronizer first-stage rule of the floorplan check and the scan stitching matches by
   structure, and missed a synchronizer whose input comes through logic in a deliberately broken
   database; the scan shift check caught it by name.
@@ -77,7 +96,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs sign-off's lock, design and bench checks with mutants and coverage, the flow through
 global placement, `signoff run --early` on the placed database, and the floorplan and scan check.
-`make signoff` rebuilds everything from a clean checkout to GDS and runs the whole sign-off. Other
+`make signoff` rebuilds everything from a clean checkout to GDS, runs the ECO round and the
+hand-off views, then the whole sign-off and the project's own checks. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
 `make eco`, `make views` and `make model` (regenerates the test vectors from the reference model).
 
