@@ -260,7 +260,10 @@ Signals route on M1 to M7. Every third M7 track belongs to the top level for
 its reference-fetch bus and carries no block wire, via or obstruction. The
 power grid uses M8 and M9, with block pins on M9, and reaches the M1 and M2
 rails and the macros' M4 pins through via stacks placed off the reserved M7
-tracks. At least one VDD and one VSS M9 stripe lie inside the channel. The
+tracks. The M9 straps are 1.6 um wide, one of each net every 9.6 um. The M8
+straps run along the rows, 0.15 um wide and halfway between two rails, one of
+each net every 8 rows, so that the stacks on the rails beside them keep their
+spacing. At least one VDD and one VSS M9 stripe lie inside the channel. The
 static IR drop is at most 3% of the supply on each rail, with 4 mW for each
 macro.
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl    M9 power grid with via stacks to rails and SRAMs
+# pdn.tcl    M8 and M9 power grid with via stacks to rails and SRAMs
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -28,6 +28,19 @@ set strap_pitch 9.6
 set first_centre [expr {0.016 + 0.192 * ceil(($core_x0 + 1.0 - 0.016) / 0.192)}]
 set vdd_offset [expr {$first_centre - $core_x0}]
 
+# M8 straps run along the rows, halfway between two rails, and are narrow
+# enough (0.15 um) that the stacks on both rails keep their M8 spacing of
+# 0.04 um. A strap over a rail left that rail without a stack, and a strap
+# 0.5 um wide or more needs 1 um of spacing, which cut every rail of the
+# other net beneath it off the grid (PDN-0179). One strap of each net every
+# 8 rows, joined to each M9 strap of its net that it crosses. A VSS rail
+# lies on the core's lower edge and the first VDD rail 0.27 um above it; the
+# offset is measured to the strap's centre line.
+set m8_width 0.15
+set m8_pitch 2.16
+set m8_offset [expr {0.27 + 0.135 + 0.54 * 4}]
+set m8_spacing [expr {1.08 - $m8_width}]
+
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
@@ -37,8 +50,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
   -pitch $strap_pitch -offset $vdd_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset $m8_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------
 # SRAMs
