@@ -26,7 +26,7 @@ figures come from the commits named in the runs' records (RTL of commit `5dd269e
 | Starting utilization                 | 52%                       | 52.4% placed                               | run 008                        |
 | SLVT share                           | at most 32% of cells      | 11.0% placed                               | run 008                        |
 | Signal layers                        | M1 to M7, every third M7 track left to the top | checked at placement   | floorplan check, run 008       |
-| Power layers                         | M8 and M9                 | straps on M9 only (pins), via stacks below; no M8 straps | run 008             |
+| Power layers                         | M8 and M9                 | M9 straps (pins) and M8 straps along the rows from commit `cfb14b6`; runs 008 to 010 had M9 only | grid check at the floorplan |
 | Hold buffers after the tree          | budgeted (finding R9)     | 2,370 (13,891 on run 005's tree)           | run 010                        |
 | Macro clocks ahead of their registers| about 30 ps (finding R9)  | five SRAMs 30 to 64 ps ahead at FF, `u_lb_chroma1` 22 ps behind | run 010     |
 | Static IR drop                       | at most 3% per rail       | not measured on the block                  | -                              |
@@ -71,10 +71,12 @@ Open:
 - Clock tree: the skew is 158 ps at FF and 166 ps at SS (run 010), so hold repair pays for the
   spread of the tree. `u_lb_chroma1` gets its clock 22 ps after the registers' mean at FF, since
   the nearest early net of the tree lies 83 um away; finding R9 asks for it to be ahead.
-- Power grid. The straps are on M9 alone: an M8 strap runs along the M2 rails and would cut off
-  every rail of the other net beneath it from the grid (the floorplan stage stops with PDN-0179);
-  the specification asks for M8 and M9. On the stand-in of run 007 the flow's own IR analysis gave
-  18.0 mV (VDD) and 20.3 mV (VSS) against the 18.9 mV limit.
+- Power grid. Runs 008 to 010 were built with straps on M9 alone. The flow now adds M8 straps
+  along the rows, 0.15 um wide and halfway between two rails (a wide M8 strap cut the rails of the
+  other net beneath it off the grid, PDN-0179); the grid check of the floorplan stage passes and no
+  via stack is lost, but no placement, route or IR analysis has been run on it yet. On the stand-in
+  of run 007 (M9 only) the flow's own IR analysis gave 18.0 mV (VDD) and 20.3 mV (VSS) against
+  the 18.9 mV limit.
 - ECO round: on the stand-in, its 267 hold buffers took setup from -20 to -103 ps under the
   setup margin of that time (run 009); not yet run with the present settings or on the real block.
 - Cell count. The block is about 2.5 times the planned 50,000 cells: each lane has 12 real 8 by 14
