@@ -10,3 +10,4 @@ run,rtl,lanes,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area
 008-placed-retimed,commit 5dd269e (rebalanced),3,detailed placement,-57.3,-826.9,-14.2,0.194 (global placement),,19088 (placed),124805,runs/008-placed-retimed.rst
 009-eco-standin,stand-in outside the repository,-,ECO round (267 hold buffers),-103.2,-1137,,,0 (detailed route),,17831,runs/009-eco-standin.rst
 010-clock-tree,commit 5dd269e (rebalanced),3,clock tree + repair,0.0,0,+9.4,,,+0.9% (hold buffers),2370 hold buffers,runs/010-clock-tree.rst
+011-global-route,commit 5dd269e (rebalanced),3,global route + repair,-5.1,-5.9,+10.0,0 (every layer),,+0.2% (hold buffers),676 hold buffers,runs/011-global-route.rst

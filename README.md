@@ -16,7 +16,7 @@ figures come from the commits named in the runs' records (RTL of commit `5dd269e
 
 | Target                               | Specified                 | Measured                                   | Source                         |
 |--------------------------------------|---------------------------|--------------------------------------------|--------------------------------|
-| Compute clock at SS, 0.63 V, 100 C   | 943 ps                    | placed WNS -57.3 ps, TNS -826.9 ps (35 endpoints); 0.0 ps after the tree and repair, at placement parasitics | runs 008 and 010 |
+| Compute clock at SS, 0.63 V, 100 C   | 943 ps                    | placed WNS -57.3 ps, TNS -826.9 ps (35 endpoints); -5.1 ps, TNS -5.9 ps after repair at global route | runs 008, 010 and 011 |
 | Placed WNS of the trial netlist      | no worse than -47 ps      | -57.3 ps                                   | run 008                        |
 | Fabric clock                         | 2.5 ns                    | met at placement and after the tree        | runs 008 and 010               |
 | Throughput (workload run)            | at least 3.0 Gsample/s    | 3.163 Gsample/s                            | sign-off bench                 |
@@ -27,7 +27,8 @@ figures come from the commits named in the runs' records (RTL of commit `5dd269e
 | SLVT share                           | at most 32% of cells      | 11.0% placed                               | run 008                        |
 | Signal layers                        | M1 to M7, every third M7 track left to the top | checked at placement   | floorplan check, run 008       |
 | Power layers                         | M8 and M9                 | M9 straps (pins) and M8 straps along the rows from commit `cfb14b6`; runs 008 to 010 had M9 only | grid check at the floorplan |
-| Hold buffers after the tree          | budgeted (finding R9)     | 2,370 (13,891 on run 005's tree)           | run 010                        |
+| Hold buffers                         | budgeted (finding R9)     | 2,370 after the tree (13,891 on run 005's tree), 676 more at global route | runs 010 and 011 |
+| Global routing                       | no overflow before detailed routing | 0 on every layer; M7 at 4.2% of its open tracks | run 011                   |
 | Macro clocks ahead of their registers| about 30 ps (finding R9)  | five SRAMs 30 to 64 ps ahead at FF, `u_lb_chroma1` 22 ps behind | run 010     |
 | Static IR drop                       | at most 3% per rail       | not measured on the block                  | -                              |
 | Bench coverage                       | 90% lines and branches    | 99.8% lines, 99.6% branches                | sign-off coverage              |
@@ -36,8 +37,9 @@ figures come from the commits named in the runs' records (RTL of commit `5dd269e
 ## Status
 
 The block is not signed off. The RTL, testbench, model and constraints are complete, and the
-flow runs through the clock tree and its repair on the real block; routing, GDS, the hand-off
-views and the full `signoff run` on the real block are the next work.
+flow runs through the clock tree and global routing with their repairs on the real block;
+detailed routing, GDS, the hand-off views and the full `signoff run` on the real block are the
+next work.
 
 RTL freeze: the RTL of commit `5dd269e` is frozen. Its placement and clock tree (runs 008 and 010)
 call for no RTL change: the 35 placed setup misses were sizing and buffering misses and were
@@ -63,7 +65,7 @@ Closed:
   which no Verilog netlist can hold) in the first clock-tree database of run 010.
 
 Open:
-- Routing, GDS, hand-off views and the full `signoff run` on the real block. Detailed routing of
+- Detailed routing, GDS, hand-off views and the full `signoff run` on the real block. Detailed routing of
   the stand-in (17,564 cells) took 1 h 45 min on 2 threads; the real block is expected to need
   about two hours on the 12 threads that the route stage is pinned to.
 - Setup timing: the trial-netlist target (placed WNS no worse than -47 ps) is missed by 10.3 ps at
