@@ -10,12 +10,13 @@ set micron [$block getDbUnitsPerMicron]
 # SRAM clocks
 # ----------------------------------------------------------------------------
 
-# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
-# nearest net of the free (ungated) tree whose arrival lets the pin see the
-# clock about 30 ps ahead of the registers' mean. That leaves room for the
-# SRAM inputs' 50 ps of hold. The nearest leaf net alone was up to 110 um
-# away, since gated registers surround the line buffers, and its wire made
-# the SRAMs 470 ps late.
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from a
+# net of the free (ungated) tree chosen so that the pin sees the clock about
+# 50 ps ahead of the registers' mean, which leaves room for the SRAM inputs'
+# 50 ps of hold. The wire from the feeding buffer to the SRAM costs about
+# 0.55 ps a micron at FF (run 010: the nearest net that arrived 45 ps early
+# lay 83 um from u_lb_chroma1 and left its pin 22 ps late), so the feed is
+# the net whose arrival plus that wire comes nearest the aim.
 proc ungated_port {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -42,8 +43,8 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
   if {[ungated_port [$output getNet]] ne "clk"} continue
   set arrival [get_property [get_pins [$inst getName]/Y] arrival_min_rise]
-  if {$arrival > $mean - 45 || $arrival < $mean - 110} continue
-  lappend taps [list $inst [$output getNet]]
+  if {$arrival > $mean - 45 || $arrival < $mean - 200} continue
+  lappend taps [list $inst [$output getNet] $arrival]
   set buffer_master [$inst getMaster]
 }
 
@@ -52,12 +53,16 @@ dict for {name net_name} $::flow_sram_clocks {
   set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] found x y
   set best ""
+  set best_error 0
   set best_distance 0
   foreach tap $taps {
     lassign [[lindex $tap 0] getLocation] tx ty
     set distance [expr {abs($tx - $x) + abs($ty - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    set expected [expr {[lindex $tap 2] + 0.55 * $distance / double($micron)}]
+    set error [expr {abs($expected - ($mean - 50))}]
+    if {$best eq "" || $error < $best_error} {
       set best $tap
+      set best_error $error
       set best_distance $distance
     }
   }

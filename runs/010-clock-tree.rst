@@ -91,6 +91,25 @@ Five SRAMs get their clock ahead of their registers, as finding R9 asks.
 45 to 110 ps early lies 83 um away, and its wire eats the advance. The hold
 misses at its inputs are among those repaired.
 
+The feed is now chosen by its arrival plus 0.55 ps for each micron of wire
+to the SRAM, aiming at 50 ps ahead, from nets that arrive 45 to 200 ps
+early. Applied to this run's tree in a separate session (the SRAM buffers
+taken off and placed again, ``flow/clock_repair.tcl`` of the next commit),
+it gave the following at FF; the tree itself has not been rebuilt with it.
+
+.. table:: SRAM clock pins with the feed chosen by expected arrival (FF)
+
+   ========================  ===========  ============
+   SRAM                      Feed (um)    Offset (ps)
+   ========================  ===========  ============
+   ``u_coef``                64.5         -52.0
+   ``u_lb_chroma0``          37.1         -43.9
+   ``u_lb_chroma1``          88.0         -51.9
+   ``u_lb_luma0``            97.4         -54.2
+   ``u_lb_luma1``            125.2        -59.8
+   ``u_lb_luma2``            209.8        -58.4
+   ========================  ===========  ============
+
 The scan shift check (``make check-scan``) shifted 64 bits through each of
 the 8 chains (21,386 registers) of the repaired database. The clock check
 estimates parasitics with the platform's wire settings alone, so its mean
