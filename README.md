@@ -29,7 +29,7 @@ figures come from the commits named in the runs' records (RTL of commit `5dd269e
 | Power layers                         | M8 and M9                 | M9 straps (pins) and M8 straps along the rows from commit `cfb14b6`; runs 008 to 010 had M9 only | grid check at the floorplan |
 | Hold buffers                         | budgeted (finding R9)     | 2,370 after the tree (13,891 on run 005's tree), 676 more at global route | runs 010 and 011 |
 | Global routing                       | no overflow before detailed routing | 0 on every layer; M7 at 4.2% of its open tracks | run 011                   |
-| Macro clocks ahead of their registers| about 30 ps (finding R9)  | five SRAMs 30 to 64 ps ahead at FF, `u_lb_chroma1` 22 ps behind | run 010     |
+| Macro clocks ahead of their registers| about 30 ps (finding R9)  | five SRAMs 30 to 64 ps ahead at FF, `u_lb_chroma1` 22 ps behind; with the feeds of commit `100398e`, all six 44 to 60 ps ahead on the same tree | run 010 |
 | Static IR drop                       | at most 3% per rail       | not measured on the block                  | -                              |
 | Bench coverage                       | 90% lines and branches    | 99.8% lines, 99.6% branches                | sign-off coverage              |
 | Mutants caught                       | 26 of 30, 14 of 20 control| 29 of 30, 20 of 20                         | sign-off mutants               |
@@ -71,8 +71,9 @@ Open:
 - Setup timing: the trial-netlist target (placed WNS no worse than -47 ps) is missed by 10.3 ps at
   placement. Routed timing is unmeasured; `signoff/pending` holds the figure.
 - Clock tree: the skew is 158 ps at FF and 166 ps at SS (run 010), so hold repair pays for the
-  spread of the tree. `u_lb_chroma1` gets its clock 22 ps after the registers' mean at FF, since
-  the nearest early net of the tree lies 83 um away; finding R9 asks for it to be ahead.
+  spread of the tree. In run 010 `u_lb_chroma1` got its clock 22 ps after the registers' mean at
+  FF; the SRAM clock feeds are now chosen by expected arrival (commit `100398e`), which put all
+  six 44 to 60 ps ahead on run 010's tree, but no tree has been built with it yet.
 - Power grid. Runs 008 to 010 were built with straps on M9 alone. The flow now adds M8 straps
   along the rows, 0.15 um wide and halfway between two rails (a wide M8 strap cut the rails of the
   other net beneath it off the grid, PDN-0179); the grid check of the floorplan stage passes and no
