@@ -69,14 +69,20 @@ cts: place
 route: cts
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
+# The final database, GDS and DEF are the finished block's until the ECO
+# round writes newer ones
 finish: route
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
-	@cmp -s $(RESULTS)/6_final.odb $(WORK)/final.odb || cp $(RESULTS)/6_final.odb $(WORK)/final.odb
-	@cmp -s $(RESULTS)/6_final.gds $(WORK)/final.gds || cp $(RESULTS)/6_final.gds $(WORK)/final.gds
+	@for kind in odb gds def; do \
+	  [ $(WORK)/final.$$kind -nt $(RESULTS)/6_final.$$kind ] || cp $(RESULTS)/6_final.$$kind $(WORK)/final.$$kind; \
+	done
 
 # ----------------------------------------------------------------------------
 # ECO round on the routed block, in a flow variant of its own
 # ----------------------------------------------------------------------------
+
+# The round's database and GDS then stand as the block's final ones, which
+# the views and the sign-off read
 
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/magway_ilf/eco
 ECO_EDIT    ?=
@@ -88,6 +94,9 @@ eco: finish
 	$(ORFS_ECO) run RUN_SCRIPT=$(STAGE)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  $(if $(ECO_EDIT),ECO_EDIT_TCL=$(abspath $(ECO_EDIT)))
 	$(ORFS_ECO) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.odb $(WORK)/final.odb
+	cp $(ECO_RESULTS)/6_final.gds $(WORK)/final.gds
+	cp $(ECO_RESULTS)/6_final.def $(WORK)/final.def
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -95,9 +104,9 @@ eco: finish
 
 VIEWS := $(WORK)/views
 VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(STAGE)/flow/views.tcl VIEW_DIR=$(VIEWS) \
-  FINAL_DB=$(RESULTS)/6_final.odb FUNC_SDC=$(STAGE)/constraints/magway_ilf.func.sdc
+  FINAL_DB=$(WORK)/final.odb FUNC_SDC=$(STAGE)/constraints/magway_ilf.func.sdc
 
-views: finish
+views: eco
 	@mkdir -p $(VIEWS)
 	$(VIEW_RUN) VIEW=lef RUN_LOG_NAME_STEM=view_lef
 	python3 scripts/check_lef_tracks.py $(VIEWS)/magway_ilf.lef
@@ -106,7 +115,7 @@ views: finish
 	  $(VIEW_RUN) VIEW=liberty VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=view_liberty_$$corner || exit 1; \
 	  $(VIEW_RUN) VIEW=spef VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=view_spef_$$corner || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/magway_ilf.gds
+	cp $(WORK)/final.gds $(VIEWS)/magway_ilf.gds
 	cp constraints/magway_ilf.func.sdc constraints/magway_ilf.shift.sdc $(VIEWS)/
 
 # ----------------------------------------------------------------------------
@@ -123,7 +132,7 @@ signoff-early: place
 check-routed: finish
 	CHECK_DB=$(WORK)/final.odb FLOW_CONFIG=$(STAGE)/flow/config.mk \
 	  openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl 2>&1 | tee $(WORK)/check_routed.log
-	python3 scripts/check_routed_tracks.py $(RESULTS)/6_final.def 2>&1 | tee -a $(WORK)/check_routed.log
+	python3 scripts/check_routed_tracks.py $(WORK)/final.def 2>&1 | tee -a $(WORK)/check_routed.log
 
 ci-flow: check-floorplan signoff-early
 
@@ -152,7 +161,7 @@ model:
 # hand-off views, the sign-off command on the routed block and the project's
 # own checks. The checks run whatever the command's verdict, and the target
 # fails if either does.
-signoff: eco views
+signoff: views
 	@status=0; \
 	signoff run signoff/magway_ilf.toml || status=1; \
 	$(MAKE) --no-print-directory check-routed check-scan check-x check-vt check-clock || status=1; \
