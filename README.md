@@ -41,10 +41,10 @@ flow runs through the clock tree and global routing with their repairs on the re
 detailed routing, GDS, the hand-off views and the full `signoff run` on the real block are the
 next work.
 
-RTL freeze: the RTL of commit `5dd269e` is frozen. Its placement and clock tree (runs 008 and 010)
-call for no RTL change: the 35 placed setup misses were sizing and buffering misses and were
-repaired after the tree. A later RTL change needs a reason from a report, a review or a failing
-test, and is named in `runs/`.
+RTL freeze: the RTL of commit `5dd269e` is frozen. Its placement, clock tree and global route
+(runs 008 to 011) call for no RTL change: the 35 placed setup misses were sizing and buffering
+misses and were repaired after the tree and at global route. A later RTL change needs a reason
+from a report, a review or a failing test, and is named in `runs/`.
 
 Closed:
 - Every unit of the specification in RTL, bit-exact against the model in all 12 bench runs, with
