@@ -117,7 +117,7 @@ $(FLOW_RESULTS)/2_1_floorplan.odb: $(STAMP_DIR)/floorplan.mk $(FLOW_DIR)/floorpl
 $(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/macros.tcl
 $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_DIR)/tapcell.tcl
 $(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pdn_stacks.tcl
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(STAMP_DIR)/placement.mk $(FLOW_DIR)/scan_stitch.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(STAMP_DIR)/placement.mk $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_chains.tcl
 $(FLOW_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/place_checks.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: $(STAMP_DIR)/clock_tree.mk $(FLOW_DIR)/clock.tcl $(FLOW_DIR)/clock_repair.tcl \
     $(FLOW_DIR)/scan_chains.tcl $(FLOW_DIR)/scan_restitch.tcl

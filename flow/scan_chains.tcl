@@ -35,3 +35,30 @@ proc first_stage {inst root} {
   }
   return 0
 }
+
+# A chain never ends on a first stage: the nearest other register of the
+# chain's tail takes the last place
+proc tail_not_first_stage {chain root members} {
+  set last [expr {[llength $members] - 1}]
+  for {set index $last} {$index >= 0 && [first_stage [lindex $members $index] $root]} {incr index -1} {}
+  if {$index < 0} {
+    utl::error FLW 952 "Chain $chain holds only first stages"
+  }
+  if {$index != $last} {
+    set tail [lindex $members $index]
+    set members [linsert [lreplace $members $index $index] end $tail]
+  }
+  return $members
+}
+
+# Chains {number root members}: the clk order cut into seven equal chains,
+# and the hclk order as chain 7
+proc cut_chains {clk_order hclk_order} {
+  set chains {}
+  set length [expr {int(ceil([llength $clk_order] / 7.0))}]
+  for {set chain 0} {$chain < 7} {incr chain} {
+    lappend chains [list $chain clk [lrange $clk_order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]]
+  }
+  lappend chains [list 7 hclk $hclk_order]
+  return $chains
+}

@@ -141,13 +141,7 @@ proc tree_order {entries} {
   return $order
 }
 
-set chains {}
-set clk_order [tree_order [dict get $leaves clk]]
-set length [expr {int(ceil([llength $clk_order] / 7.0))}]
-for {set chain 0} {$chain < 7} {incr chain} {
-  lappend chains [list $chain clk [lrange $clk_order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]]
-}
-lappend chains [list 7 hclk [tree_order [dict get $leaves hclk]]]
+set chains [cut_chains [tree_order [dict get $leaves clk]] [tree_order [dict get $leaves hclk]]]
 
 # ----------------------------------------------------------------------------
 # Stitching
@@ -175,6 +169,7 @@ set released {}
 set ::scan_hop_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set ::scan_hop_length [expr {20 * [$block getDbUnitsPerMicron]}]
 set ::scan_hops 0
+set ::scan_hop_count 0
 
 # Net that takes a step from the launching register to a scan input or
 # port at (x, y): its own output, or a buffer beside it for a long step
@@ -185,6 +180,7 @@ proc step_source {launch net x y} {
   set block [ord::get_db_block]
   # Instance and net take different names: a Verilog netlist holds both in
   # one name space
+  while {[$block findInst scan_hop_$::scan_hops] ne "NULL"} { incr ::scan_hops }
   set hops $::scan_hops
   set buffer [odb::dbInst_create $block $::scan_hop_master scan_hop_$hops]
   $buffer setLocation $lx $ly
@@ -193,21 +189,14 @@ proc step_source {launch net x y} {
   set source [odb::dbNet_create $block scan_hop_net_$hops]
   [$buffer findITerm Y] connect $source
   incr ::scan_hops
+  incr ::scan_hop_count
   return $source
 }
 foreach entry $chains end $ends {
   lassign $entry chain root members
   lassign $end previous tail
 
-  set last [expr {[llength $members] - 1}]
-  for {set index $last} {$index >= 0 && [first_stage [lindex $members $index] $root]} {incr index -1} {}
-  if {$index < 0} {
-    utl::error FLW 952 "Chain $chain holds only first stages"
-  }
-  if {$index != $last} {
-    set tail_inst [lindex $members $index]
-    set members [linsert [lreplace $members $index $index] end $tail_inst]
-  }
+  set members [tail_not_first_stage $chain $root $members]
 
   set launch ""
   foreach inst $members {
@@ -247,4 +236,4 @@ if {$moved} {
   utl::error FLW 959 "Stitching changed the drivers of $moved functional pins"
 }
 utl::info FLW 957 "[remove_dead_buffers [lsort -unique $released]] buffers left without loads removed"
-utl::info FLW 958 "$::scan_hops steps longer than 20 um leave through a buffer of their own"
+utl::info FLW 958 "$::scan_hop_count steps longer than 20 um leave through a buffer of their own"

@@ -2,42 +2,8 @@
 # scan_stitch.tcl    Scan chains stitched by placed location
 # ============================================================================
 
+source [file join [file dirname [info script]] scan_chains.tcl]
 set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
-
-# Clock port that feeds a pin, through buffers, inverters and clock gates
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver "NULL"
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq "NULL"} { return "" }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} { set input [$inst findITerm A] }
-    if {$input eq "NULL"} { return "" }
-    set net [$input getNet]
-  }
-  return ""
-}
-
-# Whether D comes straight from a port or from a register of another clock,
-# as on the first stage of a synchronizer
-proc first_stage {inst root} {
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} { return 1 }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set clock [[$iterm getInst] findITerm CLK]
-    if {$clock ne "NULL" && [clock_root $clock] ne $root} { return 1 }
-  }
-  return 0
-}
 
 # ----------------------------------------------------------------------------
 # Scan flops by domain
@@ -59,7 +25,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # Columns 10 um wide, walked up and down in turn, give each chain a compact
-# region. The clk order is cut into seven equal chains.
+# region.
 proc snake {entries} {
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   set width [expr {10 * $micron}]
@@ -77,13 +43,7 @@ proc snake {entries} {
   return $order
 }
 
-set chains {}
-set clk_order [snake [dict get $flops clk]]
-set length [expr {int(ceil([llength $clk_order] / 7.0))}]
-for {set chain 0} {$chain < 7} {incr chain} {
-  lappend chains [list $chain clk [lrange $clk_order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]]
-}
-lappend chains [list 7 hclk [snake [dict get $flops hclk]]]
+set chains [cut_chains [snake [dict get $flops clk]] [snake [dict get $flops hclk]]]
 
 # ----------------------------------------------------------------------------
 # Stitching
@@ -96,17 +56,7 @@ foreach entry $chains {
     utl::error FLW 951 "Chain $chain has no $root registers"
   }
 
-  # A chain never ends on a first stage: the nearest other register of the
-  # chain's tail takes the last place
-  set last [expr {[llength $members] - 1}]
-  for {set index $last} {$index >= 0 && [first_stage [lindex $members $index] $root]} {incr index -1} {}
-  if {$index < 0} {
-    utl::error FLW 952 "Chain $chain holds only first stages"
-  }
-  if {$index != $last} {
-    set tail [lindex $members $index]
-    set members [linsert [lreplace $members $index $index] end $tail]
-  }
+  set members [tail_not_first_stage $chain $root $members]
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
