@@ -50,5 +50,10 @@ thirds of its tracks and carries 4.2% of them.
 The hold buffers took back 5.1 ps of setup on the stage's own report. The
 repairs after the tree and at global route cloned eight gates (OR2, NOR2
 and buffers, ``clone26605`` to ``clone31386``) to split their loads; no
-register was cloned. Detailed routing, fill, the GDS and the sign-off run
-of this database were not reached before the run was stopped.
+register was cloned.
+
+Detailed routing on 12 threads reached 40% of its first pass in 13.5 min,
+with 12,071 markers so far and 33 GB of memory in use, and was stopped
+there. Fill, the GDS and the sign-off run of this database were not
+reached. At that rate the first pass takes about 35 min, and the memory
+leaves no room for a second large job on this machine while it runs.
