@@ -65,9 +65,11 @@ Closed:
   which no Verilog netlist can hold) in the first clock-tree database of run 010.
 
 Open:
-- Detailed routing, GDS, hand-off views and the full `signoff run` on the real block. Detailed routing of
-  the stand-in (17,564 cells) took 1 h 45 min on 2 threads; the real block is expected to need
-  about two hours on the 12 threads that the route stage is pinned to.
+- Detailed routing, GDS, hand-off views and the full `signoff run` on the real block. Detailed
+  routing of run 011 on 12 threads reached 40% of its first pass in 13.5 min with 33 GB of memory
+  in use and was stopped; the stand-in (17,564 cells) took 1 h 45 min on 2 threads in all.
+  Runs 008 to 011 were built before the M8 straps and the new SRAM clock feeds, so the next
+  build starts again from the floorplan.
 - Setup timing: the trial-netlist target (placed WNS no worse than -47 ps) is missed by 10.3 ps at
   placement. Routed timing is unmeasured; `signoff/pending` holds the figure.
 - Clock tree: the skew is 158 ps at FF and 166 ps at SS (run 010), so hold repair pays for the
