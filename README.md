@@ -52,7 +52,8 @@ Closed:
 - `signoff run --only lock,design,bench,coverage,mutants` passes.
 - `signoff run --early` on the placed database of run 008 passes its checks (lock, placement,
   exceptions, constrained, sdc; verdict PARTIAL), and the floorplan and scan check passes.
-- `.ci/run` passed on a fresh clone of commit `2f7e5d9` in 52 minutes, with an empty home folder.
+- `.ci/run` passed on fresh clones of commit `2f7e5d9` (52 minutes) and of commit `24f8da6`, the
+  first with the M8 straps (58 minutes), each with an empty home folder.
 - Clock tree on the real block (run 010): after the tree, setup repair on every violating endpoint
   and hold repair leave no setup or hold miss at placement parasitics. The scan chains are stitched
   again along the built tree: on run 004's tree that took the hold misses before repair from 7,523
