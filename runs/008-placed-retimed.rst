@@ -2,9 +2,9 @@
 .. 008-placed-retimed.rst    Timing-driven placement of the rebalanced RTL
 .. ==========================================================================
 
-==================================================
+======================================================
 Run 008: Timing-Driven Placement of the Rebalanced RTL
-==================================================
+======================================================
 
 The RTL of commit ``5dd269e`` (lanes, front end and classifier rebalanced
 after run 004; unchanged since) was taken through ``make place`` on 8

@@ -2,9 +2,9 @@
 .. 009-eco-standin.rst    ECO round on the stand-in's routed database
 .. ==========================================================================
 
-==============================================
+====================================================
 Run 009: ECO Round on the Stand-in's Routed Database
-==============================================
+====================================================
 
 The ECO stage (``flow/eco.tcl``, as in commit ``204bfbb``) was run on the
 routed and filled database of the stand-in of run 007 (the block's ports,

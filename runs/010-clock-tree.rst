@@ -2,9 +2,9 @@
 .. 010-clock-tree.rst    Clock tree and repair on run 008's placement
 .. ==========================================================================
 
-===============================================
+=====================================================
 Run 010: Clock Tree and Repair on Run 008's Placement
-===============================================
+=====================================================
 
 ``make cts`` on 8 threads took the placement of run 008 through the clock
 tree, the SRAM clock buffers, the scan chains stitched again along the tree

@@ -2,9 +2,9 @@
 .. 011-global-route.rst    Global route and repair of run 010's tree
 .. ==========================================================================
 
-==============================================
+==================================================
 Run 011: Global Route and Repair of Run 010's Tree
-==============================================
+==================================================
 
 ``make route`` took the database of run 010 (flow of commit ``e6af38a``,
 power grid on M9 alone) through global routing on M2 to M7 with every third
@@ -13,17 +13,17 @@ parasitics, and into detailed routing on 12 threads.
 
 .. table:: Global routing (usage of the capacity that each layer offers)
 
-   =======  ==========  ========  =======  ========
-   Layer    Resource    Demand    Usage    Overflow
-   =======  ==========  ========  =======  ========
-   M2       1,331,541   484,387   36.38%   0
-   M3       1,887,317   635,528   33.67%   0
-   M4       1,413,588   454,088   32.12%   0
-   M5       1,592,366   229,237   14.40%   0
-   M6       1,249,752   232,756   18.62%   0
-   M7       800,476     33,713    4.21%    0
-   Total    8,275,040   2,069,709 25.01%   0
-   =======  ==========  ========  =======  ========
+   =====  =========  =========  ======  ========
+   Layer  Resource   Demand     Usage   Overflow
+   =====  =========  =========  ======  ========
+   M2     1,331,541  484,387    36.38%  0
+   M3     1,887,317  635,528    33.67%  0
+   M4     1,413,588  454,088    32.12%  0
+   M5     1,592,366  229,237    14.40%  0
+   M6     1,249,752  232,756    18.62%  0
+   M7     800,476    33,713     4.21%   0
+   Total  8,275,040  2,069,709  25.01%  0
+   =====  =========  =========  ======  ========
 
 Global routing took 68 s for 134,546 nets and 1.44 m of wire. M7 offers two
 thirds of its tracks and carries 4.2% of them.
