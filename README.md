@@ -11,8 +11,9 @@ for a compute clock of 943 ps at SS, 0.63 V, 100 C.
 ## Targets and results
 
 The table gives each target against the latest measured figure and the run that produced it. The
-figures come from the commits named in the runs' records (RTL of commit `5dd269e`, flow of commits
-`2f7e5d9` to `066f8b6`). Figures that rest on the SRAMs' typical-only timing views are estimates.
+figures come from the commits named in the runs' records (RTL of commit `5dd269e`; flow of commit
+`2f7e5d9` for placement and `e6af38a` for the tree and global route). Figures that rest on the
+SRAMs' typical-only timing views are estimates.
 
 | Target                               | Specified                 | Measured                                   | Source                         |
 |--------------------------------------|---------------------------|--------------------------------------------|--------------------------------|
@@ -26,7 +27,7 @@ figures come from the commits named in the runs' records (RTL of commit `5dd269e
 | Starting utilization                 | 52%                       | 52.4% placed                               | run 008                        |
 | SLVT share                           | at most 32% of cells      | 11.0% placed                               | run 008                        |
 | Signal layers                        | M1 to M7, every third M7 track left to the top | checked at placement   | floorplan check, run 008       |
-| Power layers                         | M8 and M9                 | M9 straps (pins) and M8 straps along the rows from commit `cfb14b6`; runs 008 to 010 had M9 only | grid check at the floorplan |
+| Power layers                         | M8 and M9                 | M9 straps (pins) and M8 straps along the rows from commit `cfb14b6`; runs 008 to 011 had M9 only | grid check at the floorplan |
 | Hold buffers                         | budgeted (finding R9)     | 2,370 after the tree (13,891 on run 005's tree), 676 more at global route | runs 010 and 011 |
 | Global routing                       | no overflow before detailed routing | 0 on every layer; M7 at 4.2% of its open tracks | run 011                   |
 | Macro clocks ahead of their registers| about 30 ps (finding R9)  | five SRAMs 30 to 64 ps ahead at FF, `u_lb_chroma1` 22 ps behind; with the feeds of commit `100398e`, all six 44 to 60 ps ahead on the same tree | run 010 |
@@ -77,7 +78,7 @@ Open:
   spread of the tree. In run 010 `u_lb_chroma1` got its clock 22 ps after the registers' mean at
   FF; the SRAM clock feeds are now chosen by expected arrival (commit `100398e`), which put all
   six 44 to 60 ps ahead on run 010's tree, but no tree has been built with it yet.
-- Power grid. Runs 008 to 010 were built with straps on M9 alone. The flow now adds M8 straps
+- Power grid. Runs 008 to 011 were built with straps on M9 alone. The flow now adds M8 straps
   along the rows, 0.15 um wide and halfway between two rails (a wide M8 strap cut the rails of the
   other net beneath it off the grid, PDN-0179); the grid check of the floorplan stage passes and no
   via stack is lost, but no placement, route or IR analysis has been run on it yet. On the stand-in
