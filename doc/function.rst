@@ -395,6 +395,9 @@ beats.
    ``alf11``        ALF                     11     16   48    32    768         11-bit activity shift
    ``alf_peak``     ALF                     12     16   32    16    272         Coefficients at 127 and -128, rounding at both
                                                                                 limits
+   ``alf_tie``      ALF                     10     32   96    96    4,608       Gradient sums tied or one apart, the diagonal
+                                                                                test at -1, 0 and +1, strength and activity
+                                                                                thresholds on and beside their steps
    ``cdef_strong``  CDEF                    12     64   256   16    2,064       Variance clamp, strengths above 180 with
                                                                                 secondary code 3, large corrections
    ===============  ======================  =====  ===  ====  ====  ==========  =================================================

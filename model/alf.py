@@ -246,39 +246,62 @@ def filter_chroma_sample(window, coefficients, clips, bit_depth):
 # Reference in picture coordinates
 # ----------------------------------------------------------------------------
 
+def gradient_taps(height, width, ctu_size, y0, x0):
+    """Laplacian taps of the 4x4 block at (y0, x0), padded at picture edges and the virtual boundary.
+
+    Returns a list with one entry per subsampled position, each the centre and
+    the neighbour pairs of the vertical, horizontal, diagonal 0 and diagonal 1
+    Laplacians as (y, x) positions, and whether the block borders a boundary.
+    """
+    y_ctb = y0 - y0 % ctu_size
+    boundary = y_ctb + ctu_size - 4
+    apply = boundary < height
+    low, high = 0, height - 1
+    if apply and y0 == boundary - 4:
+        rows, high = range(-2, 4), boundary - 1
+    elif apply and y0 == boundary:
+        rows, low = range(0, 6), boundary
+    else:
+        rows = range(-2, 6)
+
+    def at(y, x):
+        return clip3(0, height - 1, clip3(low, high, y)), clip3(0, width - 1, x)
+
+    taps = []
+    for j in rows:
+        for i in range(-2, 6):
+            if (i + j) & 1:
+                continue
+            y = y0 + j
+            x = x0 + i
+            taps.append((at(y, x), (
+                (at(y - 1, x), at(y + 1, x)),
+                (at(y, x - 1), at(y, x + 1)),
+                (at(y - 1, x - 1), at(y + 1, x + 1)),
+                (at(y - 1, x + 1), at(y + 1, x - 1)),
+            )))
+    return taps, len(rows) == 6
+
+
+def gradient_sums(plane, taps):
+    """Vertical, horizontal, diagonal 0 and diagonal 1 sums over the taps of one block."""
+    sums = [0, 0, 0, 0]
+    for (y, x), pairs in taps:
+        center = plane[y][x] << 1
+        for direction, ((ya, xa), (yb, xb)) in enumerate(pairs):
+            sums[direction] += abs(center - plane[ya][xa] - plane[yb][xb])
+    return sums
+
+
 def reference_classes(plane, ctu_size, bit_depth):
     """Class and transpose of every 4x4 block, keyed by (block row, block column)."""
     height = len(plane)
     width = len(plane[0])
     classes = {}
     for y0 in range(0, height, 4):
-        y_ctb = y0 - y0 % ctu_size
-        boundary = y_ctb + ctu_size - 4
-        apply = boundary < height
-        low, high = 0, height - 1
-        if apply and y0 == boundary - 4:
-            rows, high = range(-2, 4), boundary - 1
-        elif apply and y0 == boundary:
-            rows, low = range(0, 6), boundary
-        else:
-            rows = range(-2, 6)
         for x0 in range(0, width, 4):
-            def at(y, x):
-                return plane[clip3(0, height - 1, clip3(low, high, y))][clip3(0, width - 1, x)]
-
-            sums = [0, 0, 0, 0]
-            for j in rows:
-                for i in range(-2, 6):
-                    if (i + j) & 1:
-                        continue
-                    y = y0 + j
-                    x = x0 + i
-                    center = at(y, x) << 1
-                    sums[0] += abs(center - at(y - 1, x) - at(y + 1, x))
-                    sums[1] += abs(center - at(y, x - 1) - at(y, x + 1))
-                    sums[2] += abs(center - at(y - 1, x - 1) - at(y + 1, x + 1))
-                    sums[3] += abs(center - at(y - 1, x + 1) - at(y + 1, x - 1))
-            classes[(y0 // 4, x0 // 4)] = class_from_sums(*sums, len(rows) == 6, bit_depth)
+            taps, at_vb = gradient_taps(height, width, ctu_size, y0, x0)
+            classes[(y0 // 4, x0 // 4)] = class_from_sums(*gradient_sums(plane, taps), at_vb, bit_depth)
     return classes
 
 

@@ -256,6 +256,7 @@ def build_cases():
     directional_blocks(cases[-1]["picture"], random.Random(121))
     cases.append(peak_case())
     cases.append(strong_cdef_case())
+    cases.append(near_tie_case())
     return cases
 
 
@@ -394,6 +395,228 @@ def single_word_case(base):
 
 
 # ----------------------------------------------------------------------------
+# Near ties of the ALF classification
+# ----------------------------------------------------------------------------
+
+# Every third 4x4 block in both directions is solved for, so that the
+# windows of the solved blocks (rows and columns -3 to +6) never overlap. The
+# first is the second block of the row and column, so that no window is cut
+# by a picture edge.
+TIE_STRIDE = 12
+
+
+def activity_steps(bit_depth, at_vb):
+    """Sums V + H at which the activity reaches 1, 2, 7 and 15, each with the sum one below."""
+    steps = []
+    for activity in (1, 2, 7, 15):
+        first = -(-activity * (1 << (bit_depth - 1)) // (3 if at_vb else 2))
+        steps += [first - 1, first]
+    return steps
+
+
+def oriented(sums, swap_hv, swap_diagonal):
+    vertical, horizontal, diagonal0, diagonal1 = sums
+    if swap_hv:
+        vertical, horizontal = horizontal, vertical
+    if swap_diagonal:
+        diagonal0, diagonal1 = diagonal1, diagonal0
+    return vertical, horizontal, diagonal0, diagonal1
+
+
+def pair_label(high, low, first, second):
+    """Text of a pair relation such as 'V=2H+1' or '2D1=9D0'."""
+    for factor in (1, 2, 3):
+        for extra in (0, 1):
+            if high == factor * low + extra:
+                return "%s=%s%s%s" % (first, "%d" % factor if factor > 1 else "", second, "+1" if extra else "")
+    if 2 * high in (9 * low, 9 * low + 2):
+        return "2%s=9%s%s" % (first, second, "+2" if 2 * high > 9 * low else "")
+    return "%s>%s" % (first, second)
+
+
+def tie_label(sums):
+    vertical, horizontal, diagonal0, diagonal1 = sums
+    hv = (pair_label(vertical, horizontal, "V", "H") if vertical >= horizontal
+          else pair_label(horizontal, vertical, "H", "V"))
+    diagonal = (pair_label(diagonal0, diagonal1, "D0", "D1") if diagonal0 >= diagonal1
+                else pair_label(diagonal1, diagonal0, "D1", "D0"))
+    hv1, hv0 = max(vertical, horizontal), min(vertical, horizontal)
+    d1, d0 = max(diagonal0, diagonal1), min(diagonal0, diagonal1)
+    return "%s %s, d1*hv0-hv1*d0 %d" % (hv, diagonal, d1 * hv0 - hv1 * d0)
+
+
+def tie_targets(rng, bit_depth, normal, boundary):
+    """Gradient sums (V, H, D0, D1) for the solved blocks, keyed by block.
+
+    normal and boundary: the solved blocks away from and next to a virtual
+    boundary. The pair ties and their off-by-one neighbours decide the
+    transpose. Where both pairs are off by one, d1 * hv0 - hv1 * d0 equals
+    a - b, so a - b of -1, 0 and 1 puts the diagonal test at its tie. The
+    ratio forms put the strength at 2 and 4.5 and one above, and (3h + 1, h)
+    against the diagonal pairs below gives d1 * hv0 - hv1 * d0 of exactly 1,
+    -1 and 0.
+    """
+    normal = list(normal)
+    boundary = list(boundary)
+    rng.shuffle(normal)
+    rng.shuffle(boundary)
+    targets = {}
+
+    # Activity steps, on tied or off-by-one pairs
+    for blocks, at_vb in ((normal, False), (boundary, True)):
+        for total in activity_steps(bit_depth, at_vb):
+            a = total // 2
+            b = max(8, int(a * rng.uniform(0.6, 1.2)))
+            diagonal = rng.choice(((b, b), (b + 1, b), (b, b + 1)))
+            targets[blocks.pop()] = oriented((total - a, a) + diagonal, rng.random() < 0.5, False)
+
+    # Pair ties, and both pairs off by one
+    forms = []
+    for hv in ((0, 0), (1, 0), (0, 1)):
+        for diagonal in ((0, 0), (1, 0), (0, 1)):
+            both = hv != (0, 0) and diagonal != (0, 0)
+            for shift in ((-1, 0, 1) if both else (None,)):
+                a = rng.randrange(20, 500)
+                b = a + shift if both else max(8, int(a * rng.uniform(0.6, 1.3)))
+                forms.append((a + hv[0], a + hv[1], b + diagonal[0], b + diagonal[1]))
+
+    # Strength thresholds of the main pair, the other pair tied
+    for swap in (False, True):
+        for ratio in ("2", "2+1", "9/2", "9/2+1"):
+            k = rng.randrange(20, 120)
+            high, low = {"2": (2 * k, k), "2+1": (2 * k + 1, k), "9/2": (18 * k, 4 * k),
+                         "9/2+1": (18 * k + 1, 4 * k)}[ratio]
+            other = max(8, int((high + low) * rng.uniform(0.3, 0.9)))
+            forms.append(oriented((high, low, other, other), swap, False))
+            other = max(8, int((high + low) * rng.uniform(0.3, 0.9)))
+            forms.append(oriented((other, other, high, low), False, swap))
+
+    # Diagonal test at 1, -1 and 0 with both pairs near 3, small and large
+    for h in (rng.randrange(20, 200), rng.randrange(600, 1100)):
+        for diagonal in ((3 * h - 2, h - 1), (3 * h + 4, h + 1), (3 * h + 1, h)):
+            forms.append(oriented((3 * h + 1, h) + diagonal, rng.random() < 0.5, rng.random() < 0.5))
+
+    # Equal ratios of 2 and 4.5, and a flat block
+    h = 2 * rng.randrange(20, 80)
+    m = 2 * int(h * rng.uniform(0.4, 0.6))
+    forms.append(oriented((2 * h, h, 2 * m, m), True, False))
+    forms.append(oriented((9 * h // 2, h, 9 * m // 2, m), False, True))
+    forms.append((0, 0, 0, 0))
+
+    # Pair ties with sums above 511, for the upper multiplier halves
+    rest = normal + boundary
+    rng.shuffle(rest)
+    while len(forms) < len(rest):
+        a = rng.randrange(520, 1500)
+        forms.append((a + rng.randrange(2), a, a + rng.randrange(-1, 2), a))
+    assert len(forms) == len(rest), "%d forms for %d blocks" % (len(forms), len(rest))
+    for block, form in zip(rest, forms):
+        targets[block] = form
+    return targets
+
+
+def solve_block(plane, taps, target, rng, top, steps):
+    """Moves samples under the taps until the block's sums equal target, and returns whether they do.
+
+    A random sample is moved by a random amount, and the move is kept when
+    the distance to the target does not grow.
+    """
+    terms = [(center, first, second, direction)
+             for center, pairs in taps for direction, (first, second) in enumerate(pairs)]
+    touching = collections.defaultdict(list)
+    for index, (center, first, second, _) in enumerate(terms):
+        for position in {center, first, second}:
+            touching[position].append(index)
+    positions = sorted(touching)
+
+    def term(index):
+        (yc, xc), (ya, xa), (yb, xb), _ = terms[index]
+        return abs((plane[yc][xc] << 1) - plane[ya][xa] - plane[yb][xb])
+
+    values = [term(index) for index in range(len(terms))]
+    sums = [0, 0, 0, 0]
+    for index, value in enumerate(values):
+        sums[terms[index][3]] += value
+    distance = sum(abs(got - wanted) for got, wanted in zip(sums, target))
+    moves = (1, 1, 1, 1, 2, 2, 3, 4, 6, 9, 14, 20)
+    for _ in range(steps):
+        if distance == 0:
+            return True
+        y, x = rng.choice(positions)
+        old = plane[y][x]
+        new = old + rng.choice(moves) * rng.choice((-1, 1))
+        if not 0 <= new <= top:
+            continue
+        plane[y][x] = new
+        changed = [(index, term(index)) for index in touching[(y, x)]]
+        trial = list(sums)
+        for index, value in changed:
+            trial[terms[index][3]] += value - values[index]
+        trial_distance = sum(abs(got - wanted) for got, wanted in zip(trial, target))
+        if trial_distance < distance or (trial_distance == distance and rng.random() < 0.5):
+            distance = trial_distance
+            sums = trial
+            for index, value in changed:
+                values[index] = value
+        else:
+            plane[y][x] = old
+    return distance == 0
+
+
+def near_tie_case():
+    """10-bit ALF on blocks whose gradient sums are tied, one apart or at a class threshold."""
+    case = case_alf("alf_tie", 10, 32, 96, 96, 0, 96, False, 125, "", luma_choices=(16, 17, 18, 19))
+    pic = case["picture"]
+    rng = random.Random(126)
+    plane = pic.planes[0]
+    top = (1 << pic.bit_depth) - 1
+    pic.skips = [[[False] * len(row) for row in skip] for skip in pic.skips]
+    for key in pic.params:
+        for plane_index in range(3):
+            pic.params[key][plane_index]["alf_on"] = 1
+
+    # Solved blocks, next to a virtual boundary or not
+    solved = {}
+    for y0 in range(4, pic.height, TIE_STRIDE):
+        for x0 in range(4, pic.width, TIE_STRIDE):
+            solved[(y0, x0)] = alf.gradient_taps(pic.height, pic.width, pic.ctu_size, y0, x0)
+    normal = [block for block, (_, at_vb) in sorted(solved.items()) if not at_vb]
+    boundary = [block for block, (_, at_vb) in sorted(solved.items()) if at_vb]
+    targets = tie_targets(rng, pic.bit_depth, normal, boundary)
+
+    # Each block starts from noise that is milder than its sums, again until
+    # the sums are met
+    table = []
+    for block in sorted(solved):
+        taps, at_vb = solved[block]
+        target = targets[block]
+        spread = min(8, max(target) // 64)
+        window = {point for center, pairs in taps for point in [center] + [end for pair in pairs for end in pair]}
+        attempts = 0
+        while True:
+            for y, x in sorted(window):
+                plane[y][x] = 512 + rng.randrange(-spread, spread + 1)
+            if solve_block(plane, taps, target, rng, top, 40000):
+                break
+            attempts += 1
+            assert attempts < 20, "block %s never reached sums %s" % (block, target)
+        sums = alf.gradient_sums(plane, taps)
+        assert tuple(sums) == tuple(target)
+        class_index, transpose_index = alf.class_from_sums(*sums, at_vb, pic.bit_depth)
+        table.append("  %3d %4d  %-3s %5d %5d %5d %5d %6d %6d %10d   %s" % (
+            block[0], block[1], "yes" if at_vb else "no", sums[0], sums[1], sums[2], sums[3],
+            sums[0] + sums[1], class_index, transpose_index, tie_label(sums)))
+
+    case["note"] = ("10-bit ALF on APS filters, every third luma block in both directions solved for gradient sums "
+                    "that are tied, one apart or at an activity or strength threshold, so that class and transpose "
+                    "rest on the tie-breaks and roundings of the classification, VB rows at 28, 60 and 92")
+    case["ties"] = ["Solved blocks, by the luma row and column of their first sample:",
+                    "",
+                    "  row  col  VB      V     H    D0    D1    V+H  class  transpose   relation"] + table
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
 
@@ -439,6 +662,8 @@ def generate(case, lanes, directory):
     lines = [
         "Case %s" % case["name"],
         "",
+        "Written by model/gen_cases.py, whose model gives the expected east beats.",
+        "",
         case["note"] + ".",
         "",
         "Format          %s%s" % (FORMAT_NAMES[case["format"]], " with SAO ahead" if case["sao_ahead"] else ""),
@@ -459,6 +684,8 @@ def generate(case, lanes, directory):
     ]
     if exact_line:
         lines += ["", exact_line]
+    if "ties" in case:
+        lines += [""] + case["ties"]
     lines += ["", "Coverage (counts per sample, block or group):"]
     for key in sorted(stats):
         lines.append("  %-28s %d" % (key, stats[key]))

@@ -1184,6 +1184,7 @@ module magway_ilf_tb;
         play("alf_aps", 1);
         play("alf9", 1);
         play("alf11", 1);
+        play("alf_tie", 1);
     endtask
 
     // The reference sample of SAO ahead of ALF, located by its line in info.txt
