@@ -87,16 +87,22 @@ finish: route
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/magway_ilf/eco
 ECO_EDIT    ?=
 
+# The round is redone when the routed database, its script or an edit is new
 eco: finish
 	@mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_routed.odb
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_routed.sdc
-	$(ORFS_ECO) run RUN_SCRIPT=$(STAGE)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	  $(if $(ECO_EDIT),ECO_EDIT_TCL=$(abspath $(ECO_EDIT)))
-	$(ORFS_ECO) do-6_report do-gds
-	cp $(ECO_RESULTS)/6_final.odb $(WORK)/final.odb
-	cp $(ECO_RESULTS)/6_final.gds $(WORK)/final.gds
-	cp $(ECO_RESULTS)/6_final.def $(WORK)/final.def
+	@if [ -z "$(ECO_EDIT)" ] && [ $(ECO_RESULTS)/6_final.odb -nt $(RESULTS)/6_1_fill.odb ] \
+	    && [ $(ECO_RESULTS)/6_final.odb -nt $(STAGE)/flow/eco.tcl ]; then \
+	  echo "ECO round is up to date"; \
+	else \
+	  cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_routed.odb && \
+	  cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_routed.sdc && \
+	  $(ORFS_ECO) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(STAGE)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	    $(if $(ECO_EDIT),ECO_EDIT_TCL=$(abspath $(ECO_EDIT))) && \
+	  $(ORFS_ECO) do-6_report do-gds; \
+	fi
+	@for kind in odb gds def; do \
+	  cmp -s $(ECO_RESULTS)/6_final.$$kind $(WORK)/final.$$kind || cp $(ECO_RESULTS)/6_final.$$kind $(WORK)/final.$$kind; \
+	done
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -108,15 +114,21 @@ VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(STAGE)/flow/views.tcl VIEW_DIR=$(VIEWS) \
 
 views: eco
 	@mkdir -p $(VIEWS)
-	$(VIEW_RUN) VIEW=lef RUN_LOG_NAME_STEM=view_lef
-	python3 scripts/check_lef_tracks.py $(VIEWS)/magway_ilf.lef
-	$(VIEW_RUN) VIEW=netlist RUN_LOG_NAME_STEM=view_netlist
-	for corner in slow fast; do \
-	  $(VIEW_RUN) VIEW=liberty VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=view_liberty_$$corner || exit 1; \
-	  $(VIEW_RUN) VIEW=spef VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=view_spef_$$corner || exit 1; \
-	done
-	cp $(WORK)/final.gds $(VIEWS)/magway_ilf.gds
-	cp constraints/magway_ilf.func.sdc constraints/magway_ilf.shift.sdc $(VIEWS)/
+	@if [ $(VIEWS)/views.done -nt $(WORK)/final.odb ] && [ $(VIEWS)/views.done -nt $(STAGE)/flow/views.tcl ]; then \
+	  echo "Views are up to date"; \
+	else \
+	  rm -f $(VIEWS)/views.done && \
+	  $(VIEW_RUN) VIEW=lef RUN_LOG_NAME_STEM=view_lef && \
+	  python3 scripts/check_lef_tracks.py $(VIEWS)/magway_ilf.lef && \
+	  $(VIEW_RUN) VIEW=netlist RUN_LOG_NAME_STEM=view_netlist && \
+	  for corner in slow fast; do \
+	    $(VIEW_RUN) VIEW=liberty VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=view_liberty_$$corner || exit 1; \
+	    $(VIEW_RUN) VIEW=spef VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=view_spef_$$corner || exit 1; \
+	  done && \
+	  cp $(WORK)/final.gds $(VIEWS)/magway_ilf.gds && \
+	  cp constraints/magway_ilf.func.sdc constraints/magway_ilf.shift.sdc $(VIEWS)/ && \
+	  touch $(VIEWS)/views.done; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -164,16 +176,17 @@ model:
 signoff: views
 	@status=0; \
 	signoff run signoff/magway_ilf.toml || status=1; \
-	$(MAKE) --no-print-directory check-routed check-scan check-x check-vt check-clock || status=1; \
+	$(MAKE) --no-print-directory check-routed check-scan check-x check-vt check-clock \
+	  CLOCK_DB=$(WORK)/final.odb || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# CI places without the timing- and routability-driven modes of global
-# placement, which take most of an hour at this size; the checks that CI
-# runs on the placed database do not depend on them.
+# CI places without the timing-driven mode of global placement and without
+# the setup repair that follows it, which take most of an hour at this
+# size; the checks that CI runs on the placed database do not depend on them.
 CI_PLACE := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 .PHONY: ci ci-signoff

@@ -64,13 +64,20 @@ export TAPCELL_TCL             = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL            = $(FLOW_DIR)/pdn_stacks.tcl
 
+# The stock metrics reports take minutes a stage at this size; each hook
+# reports its stage's timing, and the sign-off command measures the block
+export SKIP_REPORT_METRICS     = 1
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# Routability mode is off: run 011 routed globally without overflow at
+# 36% of M2 and less above, and the mode's 23 passes took most of the 54
+# minutes of run 008's global placement
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_checks.tcl
 
