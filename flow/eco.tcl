@@ -11,6 +11,25 @@ load_design 6_0_routed.odb 6_0_routed.sdc
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Port names
+# ----------------------------------------------------------------------------
+
+# Restitching the scan chains along the tree moves each scan_out port onto a
+# net of its own and leaves the port's name on the old net, which can still
+# carry functional loads. A Verilog netlist would join that net to the port,
+# so it takes a new name here.
+set renamed 0
+set index 0
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net eq "NULL" || [$bterm getNet] eq $net} continue
+  while {[$block findNet released_net_$index] ne "NULL"} { incr index }
+  $net rename released_net_$index
+  incr renamed
+}
+utl::info FLW 984 "ECO: $renamed nets named after ports they do not reach renamed"
+
+# ----------------------------------------------------------------------------
 # Parasitics from the routed wires
 # ----------------------------------------------------------------------------
 

@@ -6,10 +6,14 @@ include  = "signoff/magway_ilf.limits.toml"
 design   = "design.json"
 patience = 4
 
+# An earlier database can be judged with -D layout=...
+[vars]
+layout = "build/magway_ilf/final"
+
 [files]
 synth = "build/magway_ilf/synth.v"
-odb   = "build/magway_ilf/final.odb"
-gds   = "build/magway_ilf/final.gds"
+odb   = "$layout.odb"
+gds   = "$layout.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -54,3 +58,75 @@ name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.3]
 output_ns = [0.0, 0.3]
+
+# ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+# The east beat has room for six lanes; this build has three
+[[allow]]
+what   = "constant_output"
+names  = ["pix_out_data[12]", "pix_out_data[13]", "pix_out_data[14]", "pix_out_data[15]",
+          "pix_out_data[28]", "pix_out_data[29]", "pix_out_data[30]", "pix_out_data[31]",
+          "pix_out_data[44]", "pix_out_data[45]", "pix_out_data[46]", "pix_out_data[47]",
+          "pix_out_data[48]", "pix_out_data[49]", "pix_out_data[50]", "pix_out_data[51]",
+          "pix_out_data[52]", "pix_out_data[53]", "pix_out_data[54]", "pix_out_data[55]",
+          "pix_out_data[56]", "pix_out_data[57]", "pix_out_data[58]", "pix_out_data[59]",
+          "pix_out_data[60]", "pix_out_data[61]", "pix_out_data[62]", "pix_out_data[63]",
+          "pix_out_data[64]", "pix_out_data[65]", "pix_out_data[66]", "pix_out_data[67]",
+          "pix_out_data[68]", "pix_out_data[69]", "pix_out_data[70]", "pix_out_data[71]",
+          "pix_out_data[72]", "pix_out_data[73]", "pix_out_data[74]", "pix_out_data[75]",
+          "pix_out_data[76]", "pix_out_data[77]", "pix_out_data[78]", "pix_out_data[79]",
+          "pix_out_data[80]", "pix_out_data[81]", "pix_out_data[82]", "pix_out_data[83]",
+          "pix_out_data[84]", "pix_out_data[85]", "pix_out_data[86]", "pix_out_data[87]",
+          "pix_out_data[88]", "pix_out_data[89]", "pix_out_data[90]", "pix_out_data[91]",
+          "pix_out_data[92]", "pix_out_data[93]", "pix_out_data[94]", "pix_out_data[95]",
+          "pix_out_data[96]", "pix_out_data[99]",
+          "pix_out_data[117]", "pix_out_data[118]", "pix_out_data[119]", "pix_out_data[120]",
+          "pix_out_data[121]", "pix_out_data[122]", "pix_out_data[123]", "pix_out_data[124]",
+          "pix_out_data[125]", "pix_out_data[126]", "pix_out_data[127]"]
+reason = "the beat's zero fields, lanes 3 to 5 of a three-lane build, and lane 0's valid bit, which is always set"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "only word transfers are accepted, htrans bit 1 alone tells a transfer from idle or busy, and burst type and protection are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ctu_in_data[54]", "ctu_in_data[55]", "ctu_in_data[56]", "ctu_in_data[57]",
+          "ctu_in_data[58]", "ctu_in_data[59]", "ctu_in_data[63]"]
+reason = "zero fields of the CTU parameter word"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset.u_rst_sync.first"]
+modes  = ["func"]
+reason = "the compute reset enters asynchronously and is released through a two-flop chain on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset.rst"]
+modes  = ["func"]
+reason = "the compute reset is reported to the register file through a two-flop status synchronizer on hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regfile.cfg_request", "u_regfile.coef_request", "u_crossing.cfg_answered",
+          "u_crossing.coef_answered", "u_crossing.cfg_valid", "u_crossing.idle_status"]
+reason = "request and acknowledge levels of the four-phase handshakes and the status levels, one bit each, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.cfg_payload", "u_regfile.coef_payload_data", "u_regfile.coef_payload_address"]
+reason = "the payloads are held on hclk from the request until its acknowledge returns, and clk takes them only on the synchronized request's arrival"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_crossing.cfg_accepted", "u_crossing.coef_accepted"]
+reason = "the accept bits are set on clk with the answer and read on hclk only once the acknowledge has come back through its synchronizer"
