@@ -55,7 +55,11 @@ foreach inst [$block getInsts] {
 if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
   source $::env(ECO_EDIT_TCL)
 }
-repair_timing_helper
+# ECO_REPAIR=0 keeps the netlist as routed, for a sign-off run ahead of
+# the repair round
+if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
+  repair_timing_helper
+}
 
 # Only new and resized cells move: the others are locked while they are
 # legalized around, and placed again afterwards

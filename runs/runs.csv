@@ -11,3 +11,6 @@ run,rtl,lanes,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area
 009-eco-standin,stand-in outside the repository,-,ECO round (267 hold buffers),-103.2,-1137,,,0 (detailed route),,17831,runs/009-eco-standin.rst
 010-clock-tree,commit 5dd269e (rebalanced),3,clock tree + repair,0.0,0,+9.4,,,+0.9% (hold buffers),2370 hold buffers,runs/010-clock-tree.rst
 011-global-route,commit 5dd269e (rebalanced),3,global route + repair,-5.1,-5.9,+10.0,0 (every layer),,+0.2% (hold buffers),676 hold buffers,runs/011-global-route.rst
+012-full-pass,commit 5dd269e (frozen),3,detailed placement + setup repair,-2.4,-7.7,-13.8,,,18891 (placed),124774,runs/012-full-pass.rst
+012-full-pass,commit 5dd269e (frozen),3,clock tree + repair,0.0,0,+8.7,,,+1.1% (hold buffers),5146 hold buffers,runs/012-full-pass.rst
+012-full-pass,commit 5dd269e (frozen),3,global route + repair,-7.9,-7.9,+10.0,0 (every layer),,+0.1% (hold buffers),689 hold buffers,runs/012-full-pass.rst

@@ -33,7 +33,7 @@ SRAMs' typical-only timing views are estimates.
 | Macro clocks ahead of their registers| about 30 ps (finding R9)  | five SRAMs 30 to 64 ps ahead at FF, `u_lb_chroma1` 22 ps behind; with the feeds of commit `100398e`, all six 44 to 60 ps ahead on the same tree | run 010 |
 | Static IR drop                       | at most 3% per rail       | not measured on the block                  | -                              |
 | Bench coverage                       | 90% lines and branches    | 99.8% lines, 99.6% branches                | sign-off coverage              |
-| Mutants caught                       | 26 of 30, 14 of 20 control| 29 of 30, 20 of 20                         | sign-off mutants               |
+| Mutants caught                       | 26 of 30, 14 of 20 control| 29 of 30, 19 of 20                         | sign-off mutants               |
 
 ## Status
 
@@ -92,10 +92,13 @@ Open:
 - The synchronizer first-stage rule of the floorplan check and the scan stitching matches by
   structure, and missed a synchronizer whose input comes through logic in a deliberately broken
   database; the scan shift check caught it by name.
-- Known test weaknesses: two mutants survive, the reset term of a queue clock-gate enable in
-  `magway_class_queue.sv` (unobservable, because the entries have no reset) and the inverted
-  chroma tag choice of the second beat in `magway_sao_ahead.sv`. Random ALF content rarely brings
-  the diagonal class test near its threshold, so a case with near-tie gradient sums is missing.
+- Known test weaknesses: two mutants survive, and no port-level stimulus was found that can
+  catch either. The reset term of a queue entry enable in `magway_class_queue.sv` (survivor 24)
+  changes only an entry that every path reloads before it reaches a port. The inverted chroma tag
+  choice of the second beat in `magway_sao_ahead.sv` (survivor 106) changes only the first and last
+  dealt columns of a band, which are never sent and whose stored words are never read by a filter.
+  Both arguments rest on reading the RTL and on comparing every output port, cycle by cycle, of the
+  design and of each mutant over all 12 bench runs (no difference); neither is a formal proof.
 
 ## Use
 
