@@ -196,3 +196,56 @@ three hours at this size, against the 33 GB and 40% in 13.5 min of run
 
 M6 carries 11% of the wire but 4,508 spacing markers, out of proportion to
 its use; the grid's via stacks from the M2 rails to the M9 straps cross it.
+
+6 Static IR Estimate
+====================
+
+With no routed block, the flow's own grid analysis was run on the
+global-route database (TT libraries, 0.7 V, every input at an activity of
+0.1 propagated by the timer, estimated parasitics, 4 mW on each SRAM,
+sources on the M9 straps). The timer's power is 579 mW, which is well above
+what the workload is expected to give, so the figures are estimates and
+their worst values are upper bounds of this model only.
+
+.. table:: Static drop, estimate
+
+   =====  ==========  ==========  =========
+   Net    Worst (mV)  Worst (%)   Mean (mV)
+   =====  ==========  ==========  =========
+   VDD    241         34.4        7.8
+   VSS    259         37.0        7.9
+   =====  ==========  ==========  =========
+
+12,272 of 136,054 instances lie below 97% of the supply, in 145 rows. The
+worst lie in one rail at y = 69.4 um between x = 272 and 308 um, among
+XNOR2x2 and MAJx2 cells of the lane arithmetic, where the rail falls from
+0.69 V to 0.47 V between two via stacks 9.6 um apart. The stacks there are
+complete (M2 to M9, one cut each); the drop comes from the current that
+each single-cut stack carries. The workload's activity and sign-off's own
+extraction are needed for the real figure. If it still misses the 3%
+limit, the grid needs more or wider stacks, which take routing tracks from
+M3 to M7.
+
+7 Stand-in ECO Routing
+======================
+
+On the stand-in's routed database, detailed routing in a fresh session
+takes up every net again once a few hold buffers are added: track
+assignment covers all 176,000 guide wires, and the first pass reached
+283,361 markers at 30% (14 GB). A fresh ``check_drc`` of the untouched
+routed stand-in finds 235 markers (161 EOL keep-out, most on M2) where the
+router had ended at 0, and the router rips up every net near a marker from
+its third pass on. Holding the unchanged nets as special wiring in the same
+session cut the first pass to 126 markers at 30%, but it ran out of a 9 GB
+memory limit at 45%. The ECO round therefore still routes every net again
+from its guides once anything has changed.
+
+8 Not Run
+=========
+
+Fill, the final stage, the ECO round, the GDS, the hand-off views, the
+project's own checks on a final database and the sign-off run of a routed
+block. ``signoff run`` in full on this commit (``build/signoff-full12``)
+passed lock, design, bench, coverage, mutants and size, passed the
+synthesized netlist in gatesim, and stopped on the missing final database
+in every layout check.
