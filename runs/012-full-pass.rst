@@ -165,6 +165,20 @@ after which structure and crossings passed on the renamed copy. The grid
 check failed on 10,358 supply pins of cells added by the repairs, which the
 flow connects only in the ECO stage.
 
+The rtl check, which compares the netlist with the RTL register by
+register, failed on the renamed copy too (11 min): 697 registers differ,
+89 are undecided and 2,461 registers of the RTL have no partner in the
+netlist, most of them lane pipeline registers (``stage1_taps``,
+``stage1_coefficients``, the tap clip's stage 2) that synthesis merged or
+renamed; ``pix_out_data[96]``, a register that only ever loads 1, is a
+tie-high in the netlist. Since equiv proves the layout equal to the
+synthesized netlist and the bench passes on that netlist from four
+starts, the misses lie between the RTL and synthesis; what they feed
+rests on the check's random runs from unmatched start states. Synthesis
+that keeps register names (``splitnets`` and ``rename -wire`` ahead of
+``dfflibmap``) is the first step; it changes the netlist and so needs a
+rebuild from synthesis.
+
 5 Detailed Routing
 ==================
 
@@ -221,10 +235,25 @@ worst lie in one rail at y = 69.4 um between x = 272 and 308 um, among
 XNOR2x2 and MAJx2 cells of the lane arithmetic, where the rail falls from
 0.69 V to 0.47 V between two via stacks 9.6 um apart. The stacks there are
 complete (M2 to M9, one cut each); the drop comes from the current that
-each single-cut stack carries. The workload's activity and sign-off's own
-extraction are needed for the real figure. If it still misses the 3%
-limit, the grid needs more or wider stacks, which take routing tracks from
-M3 to M7.
+each single-cut stack carries. A second estimate took the activity of the workload run instead: the
+synthesized netlist was simulated in the bench's ``workload`` run with a
+SAIF dump (12 us), which annotated the 443 port pins, and the timer
+propagated activity inward from them.
+
+.. table:: Static drop with the workload's port activity, estimate
+
+   =====  ==========  ==========  =========  ===================
+   Net    Worst (mV)  Worst (%)   Mean (mV)  Instances beyond 3%
+   =====  ==========  ==========  =========  ===================
+   VDD    23.7        3.4         2.0        17
+   VSS    30.4        4.3         2.0        42
+   =====  ==========  ==========  =========  ===================
+
+At 160 mW the drop misses the 21 mV limit (3% of 0.7 V) only at a few
+instances beside the SRAM columns (VDD worst at x = 53 um, y = 206 um in the
+channel, VSS worst at x = 130 um, y = 64 um by column C), where rails end at
+a macro and are fed from one side. Sign-off's extraction, via resistances
+and full activity are needed for the real figure.
 
 7 Stand-in ECO Routing
 ======================

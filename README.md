@@ -31,7 +31,7 @@ estimates.
 | Hold buffers                         | budgeted (finding R9)     | 5,146 after the tree, 689 more at global route | run 012                     |
 | Global routing                       | no overflow before detailed routing | 0 on every layer; M7 at 3.9% of its open tracks | run 012                   |
 | Macro clocks ahead of their registers| about 30 ps (finding R9)  | 12 to 60 ps ahead at FF after the tree's repairs (`u_lb_luma2` 12.4 ps) | run 012 |
-| Static IR drop                       | at most 3% per rail       | estimate at vectorless activity: worst 34% (VDD) and 37% (VSS), mean 1.1%; not measured on a routed block | run 012 |
+| Static IR drop                       | at most 3% per rail       | estimate with the workload's port activity (160 mW at TT): worst 3.4% (VDD) and 4.3% (VSS), mean 0.3%; not measured on a routed block | run 012 |
 | Bench coverage                       | 90% lines and branches    | 99.8% lines, 99.6% branches                | sign-off coverage              |
 | Mutants caught                       | 26 of 30, 14 of 20 control| 29 of 30, 19 of 20                         | sign-off mutants               |
 
@@ -80,10 +80,11 @@ Open:
   first pass (49 min) and 44,106 at 30% of the second, with M2 pin access and an unusual 4,508
   spacing markers on M6 next to the grid's via stacks. A machine with 47 GB needs a swap file for
   this step at 12 threads.
-- Static IR drop. An estimate on run 012's global-route database (flow's analysis, all inputs at an
-  activity of 0.1, 579 mW at TT) gave a worst drop of 241 mV on VDD and 259 mV on VSS at a hot spot
-  in the lane arithmetic, against a mean of 7.8 mV; the via stacks (one single-cut stack every
-  9.6 um on each rail) are the likely limit. Not measured with the workload's activity.
+- Static IR drop. Estimates on run 012's global-route database with the flow's own analysis (TT,
+  sources on the M9 straps): with the workload's port activity propagated by the timer (160 mW),
+  the worst drop is 23.7 mV on VDD and 30.4 mV on VSS against 21 mV, at 17 and 42 instances beside
+  the SRAM columns; with every input at a vectorless 0.1 (579 mW) it is 241 and 259 mV at a hot spot
+  in the lane arithmetic. Sign-off's figure needs the routed block and its full activity.
 - Port registers: on run 012's tree at placement parasitics, 48 of 437 `clk` port registers (the
   `pix_in` and `ctu_in` skid entries) lie up to 51.5 ps from the mean arrival at SS, against 47.15 ps.
 - Clock tree: skew 153 ps at FF and 168 ps at SS, so hold repair pays for the tree's spread (5,146
@@ -93,6 +94,9 @@ Open:
   session), so the round routes every net again from its guides once anything has changed.
 - The scan restitch still leaves a `scan_out` port's name on an internal net; only the ECO stage
   renames it.
+- The sign-off rtl check fails on run 012's tree database: 2,461 registers of the RTL have no
+  partner in the netlist, because synthesis merges and renames pipeline registers, and 697 differ
+  in its random runs from unmatched start states. Synthesis that keeps register names comes first.
 - Cell count. The block is about 2.5 times the planned 50,000 cells: each lane has 12 real 8 by 14
   multipliers and 12 CDEF constraints (about 19,000 cells a lane), and the classifier takes about
   32,000. The sign-off size bar (1.5 times the limits file's 100,000) is met.
@@ -119,6 +123,9 @@ global placement, `signoff run --early` on the placed database, and the floorpla
 hand-off views, then the whole sign-off and the project's own checks. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
 `make eco`, `make views` and `make model` (regenerates the test vectors from the reference model).
+Each stage is redone only when its inputs change, so `make finish` resumes at the first stage
+whose inputs are new. Detailed routing of the block takes about three hours on 12 threads
+(`ROUTE_CORES`) and up to 47 GB of memory; a machine of that size needs swap for it.
 
 Tools that the project needs, as installed on the build machine: `signoff` (the project's
 sign-off), OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform, Yosys with `read_slang`,
