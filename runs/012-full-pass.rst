@@ -174,10 +174,11 @@ renamed; ``pix_out_data[96]``, a register that only ever loads 1, is a
 tie-high in the netlist. Since equiv proves the layout equal to the
 synthesized netlist and the bench passes on that netlist from four
 starts, the misses lie between the RTL and synthesis; what they feed
-rests on the check's random runs from unmatched start states. Synthesis
-that keeps register names (``splitnets`` and ``rename -wire`` ahead of
-``dfflibmap``) is the first step; it changes the netlist and so needs a
-rebuild from synthesis.
+rests on the check's random runs from unmatched start states. The flow's
+synthesis already renames each register after the RTL's
+(``renames -wire`` in the stock script), so the unmatched ones are most
+likely registers that synthesis merged with an equal one; this has not
+been traced.
 
 5 Detailed Routing
 ==================

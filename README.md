@@ -95,8 +95,9 @@ Open:
 - The scan restitch still leaves a `scan_out` port's name on an internal net; only the ECO stage
   renames it.
 - The sign-off rtl check fails on run 012's tree database: 2,461 registers of the RTL have no
-  partner in the netlist, because synthesis merges and renames pipeline registers, and 697 differ
-  in its random runs from unmatched start states. Synthesis that keeps register names comes first.
+  partner in the netlist, most of them lane pipeline registers, and 697 differ in its random runs.
+  The flow's synthesis already names each register after the RTL's, so the unmatched ones are most
+  likely registers that synthesis merged; the cause has not been traced yet.
 - Cell count. The block is about 2.5 times the planned 50,000 cells: each lane has 12 real 8 by 14
   multipliers and 12 CDEF constraints (about 19,000 cells a lane), and the classifier takes about
   32,000. The sign-off size bar (1.5 times the limits file's 100,000) is met.
