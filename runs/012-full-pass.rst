@@ -169,12 +169,11 @@ The rtl check, which compares the netlist with the RTL register by
 register, failed on the renamed copy too (11 min): 697 registers differ,
 89 are undecided and 2,461 registers of the RTL have no partner in the
 netlist, most of them lane pipeline registers (``stage1_taps``,
-``stage1_coefficients``, the tap clip's stage 2) that synthesis merged or
-renamed; ``pix_out_data[96]``, a register that only ever loads 1, is a
+``stage1_coefficients``, the tap clip's stage 2); ``pix_out_data[96]``, a register that only ever loads 1, is a
 tie-high in the netlist. Since equiv proves the layout equal to the
 synthesized netlist and the bench passes on that netlist from four
-starts, the misses lie between the RTL and synthesis; what they feed
-rests on the check's random runs from unmatched start states. The flow's
+starts, the misses lie between the RTL and synthesis, and what the
+unmatched registers feed rests on the check's random runs from unmatched start states. The flow's
 synthesis already renames each register after the RTL's
 (``renames -wire`` in the stock script), so the unmatched ones are most
 likely registers that synthesis merged with an equal one; this has not
