@@ -62,8 +62,9 @@ Closed:
   sign-off checks equiv, structure, crossings, macros and placement pass. Restitching the chains
   had left each `scan_out` port's name on an internal net, which made 24 registers differ from
   synthesis in the Verilog netlist; the ECO stage renames such nets.
-- `.ci/run` passed on fresh clones of commit `2f7e5d9` (52 minutes) and of commit `24f8da6`, the
-  first with the M8 straps (58 minutes), each with an empty home folder.
+- `.ci/run` passed on fresh clones of commit `2f7e5d9` (52 minutes), of commit `24f8da6`, the
+  first with the M8 straps (58 minutes), and of commit `9922253`, the first with setup repair at
+  placement and the listed crossings (48 minutes), each with an empty home folder.
 - Clock tree on the real block (runs 010 and 012): after the tree, setup repair on every violating
   endpoint and hold repair leave no setup or hold miss at placement parasitics. The scan chains are
   stitched again along the built tree, and the stitching checks that every functional pin keeps
