@@ -211,6 +211,11 @@ three hours at this size, against the 33 GB and 40% in 13.5 min of run
 M6 carries 11% of the wire but 4,508 spacing markers, out of proportion to
 its use; the grid's via stacks from the M2 rails to the M9 straps cross it.
 
+A second start from the same global-route database on 6 threads reached
+20% of the first pass in 11.4 min with 25.2 GB in use, against 5.9 min and
+27.7 GB on 12 threads, so the memory is mostly the design's own and not
+the threads'. It was stopped there.
+
 6 Static IR Estimate
 ====================
 
