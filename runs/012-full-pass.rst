@@ -173,11 +173,15 @@ netlist, most of them lane pipeline registers (``stage1_taps``,
 tie-high in the netlist. Since equiv proves the layout equal to the
 synthesized netlist and the bench passes on that netlist from four
 starts, the misses lie between the RTL and synthesis, and what the
-unmatched registers feed rests on the check's random runs from unmatched start states. The flow's
-synthesis already renames each register after the RTL's
-(``renames -wire`` in the stock script), so the unmatched ones are most
-likely registers that synthesis merged with an equal one; this has not
-been traced.
+unmatched registers feed rests on the check's random runs from unmatched start states. The 56
+registers of the RTL without a partner (``pix_out_data[96]``,
+``cfg_bit_depth[3]``, ``cfg_ctu_log2``, the lanes' ``stage1_bit_depth`` to
+``stage5_bit_depth``, 16 ``u_column_delay.entries`` bits and window words at
+the strip edge) have no reset and only ever load one value, so synthesis
+made them constants. The check starts them from random values, and the
+bit-depth registers alone reach most of the lane arithmetic, which fits
+the 697 differing registers. This was read from the check's point list and
+the RTL; the register-by-register trace was not done.
 
 5 Detailed Routing
 ==================

@@ -95,10 +95,11 @@ Open:
   session), so the round routes every net again from its guides once anything has changed.
 - The scan restitch still leaves a `scan_out` port's name on an internal net; only the ECO stage
   renames it.
-- The sign-off rtl check fails on run 012's tree database: 2,461 registers of the RTL have no
-  partner in the netlist, most of them lane pipeline registers, and 697 differ in its random runs.
-  The flow's synthesis already names each register after the RTL's, so the unmatched ones are most
-  likely registers that synthesis merged; the cause has not been traced yet.
+- The sign-off rtl check fails on run 012's tree database: 697 registers differ in its random
+  runs. The 56 registers of the RTL without a partner have no reset and only ever load one value
+  (`pix_out_data[96]`, `cfg_bit_depth[3]`, the lanes' bit-depth stages), so synthesis made them
+  constants, while the check starts them from random values and the difference spreads from there.
+  Whether a reset on those registers or a listing in the configuration is the right answer is open.
 - Cell count. The block is about 2.5 times the planned 50,000 cells: each lane has 12 real 8 by 14
   multipliers and 12 CDEF constraints (about 19,000 cells a lane), and the classifier takes about
   32,000. The sign-off size bar (1.5 times the limits file's 100,000) is met.
