@@ -167,21 +167,20 @@ flow connects only in the ECO stage.
 
 The rtl check, which compares the netlist with the RTL register by
 register, failed on the renamed copy too (11 min): 697 registers differ,
-89 are undecided and 2,461 registers of the RTL have no partner in the
-netlist, most of them lane pipeline registers (``stage1_taps``,
-``stage1_coefficients``, the tap clip's stage 2); ``pix_out_data[96]``, a register that only ever loads 1, is a
-tie-high in the netlist. Since equiv proves the layout equal to the
-synthesized netlist and the bench passes on that netlist from four
-starts, the misses lie between the RTL and synthesis, and what the
-unmatched registers feed rests on the check's random runs from unmatched start states. The 56
-registers of the RTL without a partner (``pix_out_data[96]``,
-``cfg_bit_depth[3]``, ``cfg_ctu_log2``, the lanes' ``stage1_bit_depth`` to
-``stage5_bit_depth``, 16 ``u_column_delay.entries`` bits and window words at
-the strip edge) have no reset and only ever load one value, so synthesis
-made them constants. The check starts them from random values, and the
-bit-depth registers alone reach most of the lane arithmetic, which fits
-the 697 differing registers. This was read from the check's point list and
-the RTL; the register-by-register trace was not done.
+89 are undecided, and the point list marks 2,461 more as unmatched, most
+of them lane pipeline registers (``stage1_taps``, ``stage1_coefficients``,
+the tap clip's stage 2). Since equiv proves the layout equal to the
+synthesized netlist and the bench passes on that netlist from four starts,
+the misses lie between the RTL and synthesis. The 56 registers of the RTL
+without a partner (``pix_out_data[96]``, ``cfg_bit_depth[3]``,
+``cfg_ctu_log2``, the lanes' ``stage1_bit_depth`` to ``stage5_bit_depth``,
+16 ``u_column_delay.entries`` bits and window words at the strip edge) have
+no reset and only ever load one value, so synthesis made them constants
+(``pix_out_data[96]`` is a tie-high). The check starts them from random
+values, and the bit-depth registers alone reach most of the lane
+arithmetic, which fits the registers that differ. This was read from the
+check's point list and the RTL; the register-by-register trace was not
+done.
 
 5 Detailed Routing
 ==================
