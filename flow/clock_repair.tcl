@@ -92,6 +92,105 @@ dict for {name net_name} $::flow_sram_clocks {
 }
 
 # ----------------------------------------------------------------------------
+# Port registers near the mean arrival
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the registers' mean clock arrival, and each
+# register on a port path must lie within 5% of the period of that mean at
+# every corner. The tree lays some of them further ahead (run 012, at
+# placement parasitics: 48 of 437 at SS, down to 51.5 ps ahead, the west
+# skid entries). The early ones of each leaf net get a clock buffer of their
+# own beside them, in up to three rounds, while any is more than 60% of the
+# limit ahead of the mean at some corner.
+
+# Clock pins of the registers that a data port of the clk interfaces (west
+# samples, CTU parameters, east output) reaches or that reach one. Scan,
+# test and reset ports are left out: scan_en alone reaches every register.
+proc port_register_clock_pins {} {
+  set names {}
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports {pix_* ctu_*}] {
+    if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
+  }
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] {
+    if {[catch {$pin instance} inst] || $inst eq "NULL"} continue
+    dict set names [sta::get_full_name $inst]/CLK 1
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat -trace_arcs enabled] {
+    if {[catch {$pin instance} inst] || $inst eq "NULL"} continue
+    dict set names [sta::get_full_name $inst]/CLK 1
+  }
+  return $names
+}
+
+# {clock pin {corner offset}}: each port register's arrival against the mean,
+# in seconds, keyed by the timer's pin
+proc port_register_offsets {clock names} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set offsets {}
+  dict for {pin corners} $pins {
+    if {![dict exists $names [sta::get_full_name $pin]]} continue
+    dict for {corner time} $corners {
+      dict set offsets $pin $corner [expr {$time - [dict get $means $corner]}]
+    }
+  }
+  return $offsets
+}
+
+set port_limit [expr {0.05 * [[sta::find_clock clk] period]}]
+set port_aim [expr {0.6 * $port_limit}]
+set port_names [port_register_clock_pins]
+set port_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set offsets [port_register_offsets clk $port_names]
+  set groups {}
+  set worst 0
+  dict for {pin corners} $offsets {
+    set early 0
+    set late 0
+    dict for {corner offset} $corners {
+      set early [expr {min($early, $offset)}]
+      set late [expr {max($late, $offset)}]
+    }
+    set worst [expr {min($worst, $early)}]
+    if {$early >= -$port_aim || $late > $port_aim} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend groups [[$iterm getNet] getName] [list [$iterm getInst] $pin]
+  }
+  utl::info FLW 975 [format "Round %d: %d clk port registers, earliest %.1f ps from the mean, %d leaf nets with registers over %.1f ps ahead" \
+    $round [dict size $offsets] [expr {$worst * 1e12}] [dict size $groups] [expr {$port_aim * 1e12}]]
+  if {![dict size $groups]} break
+  dict for {net_name insts} $groups {
+    set sx 0
+    set sy 0
+    set loads {}
+    foreach member $insts {
+      lassign $member inst pin
+      lassign [$inst getLocation] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend loads $pin
+    }
+    set x [expr {$sx / double([llength $insts]) / $micron}]
+    set y [expr {$sy / double([llength $insts]) / $micron}]
+    while {[$block findInst port_clock_buf_$port_buffers] ne "NULL"} { incr port_buffers }
+    if {[catch {
+      insert_buffer -buffer_cell [$buffer_master getName] -load_pins $loads \
+        -location [list $x $y] -buffer_name port_clock_buf_$port_buffers -net_name port_clock_net_$port_buffers
+    } message]} {
+      utl::warn FLW 976 "No clock buffer for [llength $loads] port registers on $net_name: $message"
+    }
+    incr port_buffers
+  }
+  foreach net [$block getNets] {
+    if {[string match port_clock_net_* [$net getName]]} { $net setSigType CLOCK }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains along the tree
 # ----------------------------------------------------------------------------
 

@@ -237,3 +237,18 @@ if {$moved} {
 }
 utl::info FLW 957 "[remove_dead_buffers [lsort -unique $released]] buffers left without loads removed"
 utl::info FLW 958 "$::scan_hop_count steps longer than 20 um leave through a buffer of their own"
+
+# A scan_out port that moved onto a new net leaves its name on the old net,
+# which can still carry the old last register's functional loads. A Verilog
+# netlist would join that net to the port again (run 012: 24 registers
+# failed equivalence), so the old net takes a name of its own.
+set renamed 0
+set index 0
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net eq "NULL" || [$bterm getNet] eq $net} continue
+  while {[$block findNet scan_released_net_$index] ne "NULL"} { incr index }
+  $net rename scan_released_net_$index
+  incr renamed
+}
+utl::info FLW 954 "$renamed nets named after ports that they no longer reach renamed"
