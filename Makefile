@@ -210,6 +210,9 @@ ci: ci-signoff
 
 .PHONY: image
 
+# The routed block once it exists, else the placed one
+IMAGE_DB ?= $(if $(wildcard $(WORK)/final.odb),$(WORK)/final.odb,$(WORK)/placed.odb)
+
 image:
-	IMAGE_DB=$(WORK)/placed.odb IMAGE_PNG=$(ROOT)/doc/images/layout.png \
+	IMAGE_DB=$(IMAGE_DB) IMAGE_PNG=$(ROOT)/doc/images/layout.png \
 	  xvfb-run -a openroad -no_splash -exit -threads 1 scripts/layout_image.tcl

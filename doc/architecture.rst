@@ -221,6 +221,12 @@ The fakeram inputs need 50 ps of hold at every corner. The clock pins of the
 six macros are therefore scheduled about 30 ps ahead of the registers around
 them, which also lengthens the read path by that amount.
 
+The port budgets count from the registers' mean clock arrival, so each
+register on a port path must lie within 5% of the period of that mean at
+every corner. After the tree is built, port registers that stand more than
+60% of that margin ahead of the mean get a clock buffer of their own, one
+for each leaf clock net.
+
 7 Floorplan
 ===========
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_image.tcl    Placement density picture for the README
+# layout_image.tcl    Layout picture for the README
 # ============================================================================
 
 # Run under xvfb-run; IMAGE_DB and IMAGE_PNG come from the environment

@@ -2,15 +2,29 @@
 # layout_view.tcl    View settings of the README layout picture
 # ============================================================================
 
+# A routed database shows its signal layers M2 to M7 over the cells; a
+# placed one shows placement density in 4 um bins
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical*" visible false
-gui::set_display_controls "Heat Maps/Placement Density" visible true
-
-# Density in 4 um bins
-gui::set_heatmap Placement GridX 4
-gui::set_heatmap Placement GridY 4
-gui::set_heatmap Placement rebuild
+if {$routed} {
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+} else {
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::set_heatmap Placement GridX 4
+  gui::set_heatmap Placement GridY 4
+  gui::set_heatmap Placement rebuild
+}
 
 gui::fit
 save_image -resolution 0.35 $::env(IMAGE_PNG)
