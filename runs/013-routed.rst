@@ -180,14 +180,17 @@ Detailed routing ran on 12 threads from the global-route database.
 
 M6 keeps 1,350 spacing markers after pass 1, 14% of all, while it carries
 11% of the wire. Every via stack of the grid (11,531 on VDD, read from the
-floorplan database) lands on M6 with a square of 0.054 um. With M6's width
-and spacing of 0.032 um and its pitch of 0.064 um, a wire on either
-neighbouring track of such a square is closer than the spacing rule
-allows, so each square takes about three tracks from the router. That the
-markers are these wires was inferred from their count and layer; the
-marker positions were not compared with the stacks. Smaller M5 to M6
-landings, the way ``flow/pdn_stacks.tcl`` narrows M7, are the next change
-to try on the grid; it needs a rebuild from the floorplan.
+floorplan database) lands on M6 with a square of 0.054 um, centred on its
+rail and so off M6's track grid (rails every 0.27 um, M6 tracks every
+0.064 um). M6 in the technology LEF allows widths of 0.032 and 0.16 um and
+up (a width table), asks 0.072 um of spacing next to any shape wider than
+0.032 um, and keeps shapes on its track grid. A wire on the track next to
+such a square is about 0.021 um from it. That the markers are these wires
+was inferred from their count, their layer and the LEF; their positions
+were not compared with the stacks. A landing of M6's own width on an M6
+track, reached by a short M5 jog from the rail, the way
+``flow/pdn_stacks.tcl`` already moves M7 landings onto block tracks, is the
+next change to try on the grid; it needs a rebuild from the floorplan.
 
 The step was still running when the session had to end, and no routed
 database was written. The third pass stood at 8,326 at 40% when the session ended.
