@@ -2,9 +2,9 @@
 .. 013-routed.rst    Full rebuild from an empty cache through detailed routing
 .. ==========================================================================
 
-=================================================================
+==================================================================
 Run 013: Full Rebuild from an Empty Cache through Detailed Routing
-=================================================================
+==================================================================
 
 The RTL of commit ``5dd269e`` (frozen) was taken through ``make finish``
 from an empty build folder with the flow of commit ``73c1013``: synthesis,
@@ -156,7 +156,7 @@ Detailed routing ran on 12 threads from the global-route database.
    ======  ==========  ==========  ===========
    0       52          59,343      47.0 (peak)
    1       69          9,324       47.8 (peak)
-   2       (running)   8,326       -
+   2       53          6,997       37.6 (at end)
    ======  ==========  ==========  ===========
 
 .. table:: Markers after the first two passes, by type and layer
@@ -193,7 +193,7 @@ track, reached by a short M5 jog from the rail, the way
 next change to try on the grid; it needs a rebuild from the floorplan.
 
 The step was still running when the session had to end, and no routed
-database was written. The third pass stood at 8,326 at 40% when the session ended.
+database was written. Pass 2 removed only a quarter of the markers (6,997 left: 2,547 M2 end-of-line keep-outs, 908 M6 spacing), so at this rate the step needs many more passes; the causes on M2 and M6 are to be removed before the next start rather than waited out. The step was in its fourth pass when the session ended.
 
 6 Synthesis Experiment for the rtl Check
 ========================================
@@ -206,17 +206,17 @@ netlist has the scan flops but no chains.
 
 .. table:: rtl check against the way synthesis maps register arrays
 
-   ======================================  ===========  ===========  ============
-   Figure                                  Stock        Arrays       Arrays
-                                                        mapped early mapped early
-   ======================================  ===========  ===========  ============
-   Registers listed under ``[[retimed]]``  none (56)    none         101
-   Synthesized cells                       125,751      124,026      124,026
-   Netlist registers without a partner     578          39           39
-   RTL registers without a partner         56           101          101
-   Registers whose next state differs      3,158        8,297        8,297
-   Of those, reached by no listed one      (1,307)      -            128
-   ======================================  ===========  ===========  ============
+   ======================================  ============  ============  ============
+   Figure                                  Stock         Arrays        Arrays
+                                                         mapped early  mapped early
+   ======================================  ============  ============  ============
+   Registers listed under ``[[retimed]]``  none (56)     none          101
+   Synthesized cells                       125,751       124,026       124,026
+   Netlist registers without a partner     578           39            39
+   RTL registers without a partner         56            101           101
+   Registers whose next state differs      3,158         8,297         8,297
+   Of those, reached by no listed one      (1,307)       -             128
+   ======================================  ============  ============  ============
 
 The stock column is the placed database of this run; its bracketed figure
 comes from the run with the 56 constants listed.

@@ -30,7 +30,7 @@ typical-only timing views are estimates.
 | Power layers                         | M8 and M9                 | M9 straps (pins) and M8 straps along the rows | floorplan check, run 013    |
 | Hold buffers                         | budgeted (finding R9)     | 5,140 after the tree, 660 more at global route | run 013                     |
 | Global routing                       | no overflow before detailed routing | 0 on every layer; M7 at 4.1% of its open tracks | run 013                   |
-| Detailed routing                     | no violation              | 59,343 markers after pass 0, 9,324 after pass 1, 8,326 at 40% of pass 2; stopped with the session, no routed database | run 013 |
+| Detailed routing                     | no violation              | 59,343 markers after pass 0, 9,324 after pass 1, 6,997 after pass 2; stopped with the session in pass 3, no routed database | run 013 |
 | Macro clocks ahead of their registers| about 30 ps (finding R9)  | 24 to 66 ps ahead at FF when connected (placement parasitics) | run 013 |
 | Static IR drop                       | at most 3% per rail       | estimate on run 012 with the workload's port activity (160 mW at TT): worst 3.4% (VDD) and 4.3% (VSS); not measured on a routed block | run 012 |
 | Bench coverage                       | 90% lines and branches    | 99.8% lines, 99.6% branches                | sign-off coverage              |
@@ -41,7 +41,7 @@ typical-only timing views are estimates.
 The block is not signed off, and has not been routed to the end. The RTL, testbench, model and
 constraints are complete. Run 013 rebuilt the block from an empty build folder with the flow of
 commit `73c1013` and took it through placement, the clock tree and global routing, where setup
-(+0.1 ps) and hold (+10.0 ps) are met after repair. Its detailed routing left 59,343 markers after its first pass (52 min) and 9,324 after the second (69 min), and stood at 8,326 at 40% of the third when the session ended, so no routed database was written.
+(+0.1 ps) and hold (+10.0 ps) are met after repair. Its detailed routing left 59,343 markers after its first pass (52 min), 9,324 after the second (69 min) and 6,997 after the third (53 min); it was in its fourth pass when the session ended, so no routed database was written.
 Every check of `signoff run` that reads the final layout therefore stops on the missing database,
 and `signoff/pending` lists each with what is known of it.
 
