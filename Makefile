@@ -8,6 +8,10 @@ NUM_CORES   ?= 8
 # Detailed routing is most of the run and scales with threads; its thread
 # count is pinned on its own, since results repeat only at a fixed count
 ROUTE_CORES ?= 12
+# Last detailed-routing pass (the router's -droute_end_iter). Empty runs the
+# router's own limit of 64 passes; a number stops it earlier with whatever
+# markers are left, which the layout check then counts and lists
+DRT_END_ITER ?=
 FLOW_HOME   ?= /opt/orfs/flow
 LANES       ?=
 OVERRIDE    ?=
@@ -67,12 +71,14 @@ cts: place
 	$(ORFS) cts
 
 route: cts
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) \
+	  $(if $(DRT_END_ITER),DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITER)) route
 
 # The final database, GDS and DEF are the finished block's until the ECO
 # round writes newer ones
 finish: route
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) \
+	  $(if $(DRT_END_ITER),DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITER)) finish
 	@for kind in odb gds def; do \
 	  [ $(WORK)/final.$$kind -nt $(RESULTS)/6_final.$$kind ] || cp $(RESULTS)/6_final.$$kind $(WORK)/final.$$kind; \
 	done
