@@ -18,3 +18,5 @@ run,rtl,lanes,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area
 013-routed,commit 5dd269e (frozen),3,clock tree + repair,0.0,0,+8.6,,,+1.1% (hold buffers),5140 hold buffers,runs/013-routed.rst
 013-routed,commit 5dd269e (frozen),3,global route + repair,+0.1,0,+10.0,0 (every layer),,+0.1% (hold buffers),660 hold buffers,runs/013-routed.rst
 013-routed,commit 5dd269e (frozen),3,detailed route (stopped in pass 3),,,,,6997 markers after pass 2,,,runs/013-routed.rst
+014-routed-gds,commit 5dd269e (frozen),3,detailed route (stopped after pass 5),,,,,1 marker after pass 5,36101 (SRAMs in),142139,runs/014-routed-gds.rst
+014-routed-gds,commit 5dd269e (frozen),3,sign-off on the routed block (SS setup; FF hold),-15.7,-72.5,-1.8,,drc not ended,,,runs/014-routed-gds.rst
