@@ -44,6 +44,9 @@ export SYNTH_ARGS         = -noabc
 # Register arrays (column delay, queues) are flops by design, not SRAMs
 export SYNTH_MEMORY_MAX_BITS = 16384
 export PRE_SYNTH_TCL      = $(FLOW_DIR)/read_constraints.tcl
+# Register arrays are mapped to flip-flops right after proc, under their
+# RTL names, before Yosys's memory passes can merge and widen them
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_arrays.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -116,7 +119,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Each stage is redone when its own scripts or settings change. The staging
 # step rewrites these files only when their content differs.
-$(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil: $(STAMP_DIR)/synthesis.mk
+$(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil: $(STAMP_DIR)/synthesis.mk $(FLOW_DIR)/synth_arrays.tcl
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_SDC_FILES) $(FLOW_DIR)/read_constraints.tcl $(FLOW_DIR)/setup.tcl \
     $(FLOW_DIR)/session.tcl
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(STAMP_DIR)/floorplan.mk $(FLOW_DIR)/floorplan.tcl \
