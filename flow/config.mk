@@ -112,6 +112,7 @@ export POST_CTS_TCL           = $(FLOW_DIR)/clock_repair.tcl
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -131,4 +132,4 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(STAMP_DIR)/placement.mk $(FLOW_DIR)/scan_sti
 $(FLOW_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/place_checks.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: $(STAMP_DIR)/clock_tree.mk $(FLOW_DIR)/clock.tcl $(FLOW_DIR)/clock_repair.tcl \
     $(FLOW_DIR)/scan_chains.tcl $(FLOW_DIR)/scan_restitch.tcl
-$(FLOW_RESULTS)/5_1_grt.odb: $(STAMP_DIR)/routing.mk
+$(FLOW_RESULTS)/5_1_grt.odb: $(STAMP_DIR)/routing.mk $(FLOW_DIR)/route_layers.tcl

@@ -44,6 +44,7 @@ report_worst_slack -min -digits 1
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 set before [llength [$block getInsts]]
