@@ -95,12 +95,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # the tree (clock_repair.tcl), so that hold repair pays for functional
 # paths only
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels
-export HOLD_SLACK_MARGIN      = 10
+# Run 014 routed with three shift and functional hold misses of 1.8 ps at
+# FF, all scan-in pins, from a margin of 10 ps
+export HOLD_SLACK_MARGIN      = 15
 
-# The placed block misses setup by up to 57 ps on 35 endpoints (run 008),
-# within reach of sizing and buffering, so repair after the tree and at
-# global route works on every violating endpoint
-export SETUP_SLACK_MARGIN     = 0
+# Repair after the tree and at global route works on every endpoint within
+# the margin. Run 014 lost 15.8 ps of setup from global route (+0.1 ps) to
+# the extracted layout (-15.7 ps at SS), so the margin is 20 ps
+export SETUP_SLACK_MARGIN     = 20
+# Design repair keeps slews 20% under the Liberty limit, since run 014's
+# extracted layout broke the 320 ps limit on 140 scan-in pins at SS (worst
+# 444 ps) that global-route parasitics had kept under it
+export SLEW_MARGIN            = 20
 export TNS_END_PERCENT        = 100
 export SKIP_LAST_GASP         = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock.tcl
