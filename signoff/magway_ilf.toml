@@ -136,3 +136,17 @@ reason = "the accept bits are set on clk with the answer and read on hclk only o
 [[retimed]]
 registers = ["u_window.u_lane[0].lane.stage5_bit_depth[2]", "u_window.u_lane[0].lane.stage5_bit_depth[1]", "u_window.u_lane[0].lane.stage5_bit_depth[0]", "u_window.u_lane[0].lane.stage4_bit_depth[2]", "u_window.u_lane[0].lane.stage4_bit_depth[1]", "u_window.u_lane[0].lane.stage4_bit_depth[0]", "u_window.u_lane[0].lane.stage3_bit_depth[2]", "u_window.u_lane[0].lane.stage3_bit_depth[1]", "u_window.u_lane[0].lane.stage3_bit_depth[0]", "u_window.u_lane[0].lane.stage2_bit_depth[2]", "u_window.u_lane[0].lane.stage2_bit_depth[1]", "u_window.u_lane[0].lane.stage2_bit_depth[0]", "u_window.u_lane[0].lane.stage1_bit_depth[2]", "u_window.u_lane[0].lane.stage1_bit_depth[1]", "u_window.u_lane[0].lane.stage1_bit_depth[0]", "pix_out_data[96]", "u_window.u_lane[1].lane.stage5_bit_depth[2]", "u_window.u_lane[1].lane.stage5_bit_depth[1]", "u_window.u_lane[1].lane.stage5_bit_depth[0]", "u_window.u_lane[1].lane.stage4_bit_depth[2]", "u_window.u_lane[1].lane.stage4_bit_depth[1]", "u_window.u_lane[1].lane.stage4_bit_depth[0]", "u_window.u_lane[1].lane.stage3_bit_depth[2]", "u_window.u_lane[1].lane.stage3_bit_depth[1]", "u_window.u_lane[1].lane.stage3_bit_depth[0]", "u_window.u_lane[1].lane.stage2_bit_depth[2]", "u_window.u_lane[1].lane.stage2_bit_depth[1]", "u_window.u_lane[1].lane.stage2_bit_depth[0]", "u_window.u_lane[1].lane.stage1_bit_depth[2]", "u_window.u_lane[1].lane.stage1_bit_depth[1]", "u_window.u_lane[1].lane.stage1_bit_depth[0]", "u_classifier.u_cdef.weight_valid[1]", "u_classifier.u_cdef.weight_valid[0]", "u_classifier.u_cdef.weight_first[1]", "u_classifier.u_cdef.weight_first[0]", "u_classifier.u_cdef.line7[9]", "u_classifier.u_cdef.line5[9]", "u_classifier.u_cdef.line4[74]", "u_classifier.u_cdef.line4[86]", "u_classifier.u_cdef.line4[85]", "u_classifier.u_cdef.line0[9]", "u_classifier.u_cdef.line0[8]", "u_classifier.u_cdef.line0[19]", "u_linebuf.u_sao_ahead.neighbor_select[22]", "u_linebuf.u_sao_ahead.neighbor_select[21]", "u_linebuf.u_sao_ahead.neighbor_select[20]", "u_linebuf.u_sao_ahead.neighbor_select[19]", "u_linebuf.u_sao_ahead.neighbor_select[18]", "u_linebuf.u_sao_ahead.neighbor_select[17]", "u_linebuf.u_sao_ahead.neighbor_select[16]", "u_linebuf.u_sao_ahead.record_select[10]", "u_linebuf.u_sao_ahead.record_select[8]", "u_linebuf.u_sao_ahead.record_select[4]", "u_linebuf.u_sao_ahead.record_select[1]", "u_classifier.u_cdef.square_route[0][0]", "u_classifier.u_cdef.square_route[3][0]", "u_classifier.u_cdef.square_first[4]", "u_classifier.u_cdef.square_first[1]", "u_window.u_lane[0].lane.u_mac.g_level[7].rows[103]", "u_window.u_lane[1].lane.stage5_bit_depth[3]", "u_window.u_lane[1].lane.stage5_rounding[1]", "u_window.u_lane[1].lane.stage4_bit_depth[3]", "u_window.u_lane[1].lane.stage4_rounding[1]", "u_window.u_lane[1].lane.stage3_bit_depth[3]", "u_window.u_lane[1].lane.stage3_rounding[1]", "u_window.u_lane[1].lane.stage2_bit_depth[3]", "u_window.u_lane[1].lane.stage2_rounding[1]", "u_window.u_lane[1].lane.stage1_bit_depth[3]", "u_window.u_lane[1].lane.stage1_rounding[1]", "u_window.u_lane[1].lane.stage1_sao", "u_window.u_lane[2].lane.u_mac.g_level[7].rows[103]", "u_window.u_lane[0].lane.stage5_bit_depth[3]", "u_window.u_lane[0].lane.stage4_bit_depth[3]", "u_window.u_lane[0].lane.stage3_bit_depth[3]", "u_window.u_lane[0].lane.stage2_bit_depth[3]", "u_window.u_lane[0].lane.stage1_bit_depth[3]", "u_window.u_lane[0].lane.stage1_sao", "u_window.u_lane[1].lane.u_mac.g_level[7].rows[103]", "u_window.u_lane[2].lane.stage5_bit_depth[3]", "u_window.u_lane[2].lane.stage5_rounding[1]", "u_window.u_lane[2].lane.stage4_bit_depth[3]", "u_window.u_lane[2].lane.stage4_rounding[1]", "u_window.u_lane[2].lane.stage3_bit_depth[3]", "u_window.u_lane[2].lane.stage3_rounding[1]", "u_window.u_lane[2].lane.stage2_bit_depth[3]", "u_window.u_lane[2].lane.stage2_rounding[1]", "u_window.u_lane[2].lane.stage1_bit_depth[3]", "u_window.u_lane[2].lane.stage1_rounding[1]", "u_classifier.u_class.term_subtract", "u_classifier.u_cdef.line7[10]", "u_classifier.u_cdef.line5[10]", "u_classifier.u_cdef.line4[76]", "u_classifier.u_cdef.line4[87]", "u_classifier.u_cdef.line0[10]", "u_classifier.u_cdef.line0[21]", "u_linebuf.writing", "u_linebuf.u_sao_ahead.record_select[15]", "u_linebuf.u_sao_ahead.neighbor_select[23]", "u_linebuf.u_sao_ahead.record_select[11]", "cfg_bit_depth[3]", "cfg_ctu_log2[2]"]
 reason = "registers that synthesis merged with equal ones or replaced by the one value they load"
+
+# The lanes' CDEF direction bits address constant tables (magway_tap_weights):
+# synthesis merges these registers into the tables' read ports and registers
+# the looked-up bits (cdef_primary, g_cdef[*].far) in their place, keeping
+# the direction registers only for their other loads
+[[retimed]]
+registers = ["u_window.lane_slot[0][120]", "u_window.lane_slot[0][121]", "u_window.lane_slot[0][122]", "u_window.lane_slot[1][120]", "u_window.lane_slot[1][121]", "u_window.lane_slot[1][122]", "u_window.lane_slot[2][120]", "u_window.lane_slot[2][121]", "u_window.lane_slot[2][122]"]
+reason = "synthesis moves the direction registers forward over the CDEF direction tables"
+
+# Yosys extracts the AHB subordinate's state machine and maps it again with
+# its own encoding, on flip-flops without the RTL's name
+[[retimed]]
+registers = ["u_regfile.state[0]", "u_regfile.state[1]", "u_regfile.state[2]"]
+reason = "synthesis re-encodes the AHB state machine"
