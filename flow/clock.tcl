@@ -17,3 +17,20 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 utl::info FLW 970 "[dict size $::flow_sram_clocks] SRAM clock pins held off the tree"
+
+# The tree builder can leave a leaf buffer where the rows end at a macro's
+# edge: in run 015 a leaf buffer and its dummy load, whose sinks lay on both
+# sides of an SRAM, sat on the core's top edge over the SRAM, 30.4 um from
+# the nearest free site, and the legalizer's default reach of 500 sites
+# (27 um) left them unplaced (DPL-0036). Legalization from here on reaches
+# 80 um across and 40 um up or down; it still moves each cell to the
+# nearest free site.
+if {[info commands ::flow_detailed_placement] eq ""} {
+  rename ::detailed_placement ::flow_detailed_placement
+  proc ::detailed_placement {args} {
+    if {"-max_displacement" ni $args} {
+      lappend args -max_displacement {80 40}
+    }
+    uplevel 1 [list ::flow_detailed_placement {*}$args]
+  }
+}
