@@ -224,9 +224,20 @@ foreach entry $chains end $ends {
 }
 close $report
 
+# A chain's tail may be the input of a buffer that serves only scan_out
+# (run 015: a max-cap buffer of design repair), which takes the new last
+# register as its driver by design
+set tails {}
+foreach end $ends {
+  set tail [lindex $end 1]
+  if {![string match *dbBTerm* $tail]} {
+    dict set tails "[[$tail getInst] getName]/[[$tail getMTerm] getName]" 1
+  }
+}
 set functional_after [dict create {*}[functional_drivers]]
 set moved 0
 foreach {load driver} $functional_before {
+  if {[dict exists $tails $load]} continue
   if {![dict exists $functional_after $load] || [dict get $functional_after $load] ne $driver} {
     if {$moved < 10} { puts "  $load was driven by $driver" }
     incr moved
