@@ -95,14 +95,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # the tree (clock_repair.tcl), so that hold repair pays for functional
 # paths only
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels
-# Run 014 routed with three shift and functional hold misses of 1.8 ps at
-# FF, all scan-in pins, from a margin of 10 ps
-export HOLD_SLACK_MARGIN      = 15
+# Run 014 routed with three hold misses of 1.8 ps at FF, all scan inputs,
+# from a margin of 10 ps. A margin of 15 ps took hold repair after the tree
+# from 6,951 buffers to 12,727 (run 015), so it stays at 10 ps and the few
+# scan-input misses are left to the ECO round
+export HOLD_SLACK_MARGIN      = 10
 
-# Repair after the tree and at global route works on every endpoint within
-# the margin. Run 014 lost 15.8 ps of setup from global route (+0.1 ps) to
-# the extracted layout (-15.7 ps at SS), so the margin is 20 ps
-export SETUP_SLACK_MARGIN     = 20
+# Repair after the tree and at global route works on every violating
+# endpoint. Run 014 lost 15.8 ps of setup from global route (+0.1 ps) to
+# the extracted layout (-15.7 ps at SS), but on run 015's tree a margin of
+# 10 or 20 ps left repair stuck at -49 ps where no margin reached -30 ps,
+# so there is none
+export SETUP_SLACK_MARGIN     = 0
 # Design repair keeps slews 20% under the Liberty limit, since run 014's
 # extracted layout broke the 320 ps limit on 140 scan-in pins at SS (worst
 # 444 ps) that global-route parasitics had kept under it
