@@ -10,10 +10,10 @@ set micron [$block getDbUnitsPerMicron]
 # SRAM clocks
 # ----------------------------------------------------------------------------
 
-# Each SRAM gets a clock buffer of its own beside its clock pin, fed from a
-# net of the free (ungated) tree chosen so that the pin sees the clock about
-# 50 ps ahead of the registers' mean, which leaves room for the SRAM inputs'
-# 50 ps of hold. The wire from the feeding buffer to the SRAM costs about
+# Each SRAM gets a clock buffer of its own, beside the driver of the net of
+# the free (ungated) tree that feeds it. That net is chosen so that the pin
+# sees the clock about 50 ps ahead of the registers' mean, which leaves room
+# for the SRAM inputs' 50 ps of hold. The wire from the feeding buffer to the SRAM costs about
 # 0.55 ps a micron at FF (run 010: the nearest net that arrived 45 ps early
 # lay 83 um from u_lb_chroma1 and left its pin 22 ps late), so the feed is
 # the net whose arrival plus that wire comes nearest the aim.
@@ -43,10 +43,17 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
   if {[ungated_port [$output getNet]] ne "clk"} continue
   set arrival [get_property [get_pins [$inst getName]/Y] arrival_min_rise]
-  if {$arrival > $mean - 45 || $arrival < $mean - 200} continue
+  if {$arrival < $mean - 200} continue
   lappend taps [list $inst [$output getNet] $arrival]
   set buffer_master [$inst getMaster]
 }
+
+# The linear wire model holds for short wires only (run 015: a 272.6 um
+# feed to u_lb_luma0 arrived 110 ps later than the model put it), so a feed
+# is a chain of buffers at most 60 um apart, the first beside the feeding
+# net's driver, each taken as 15 ps at FF.
+set feed_step [expr {60 * $micron}]
+set feed_buffer_ps 15.0
 
 dict for {name net_name} $::flow_sram_clocks {
   set sram [$block findInst $name]
@@ -58,8 +65,11 @@ dict for {name net_name} $::flow_sram_clocks {
   foreach tap $taps {
     lassign [[lindex $tap 0] getLocation] tx ty
     set distance [expr {abs($tx - $x) + abs($ty - $y)}]
-    set expected [expr {[lindex $tap 2] + 0.55 * $distance / double($micron)}]
-    set error [expr {abs($expected - ($mean - 50))}]
+    set stages [expr {max(1, int(ceil($distance / double($feed_step))))}]
+    set expected [expr {[lindex $tap 2] + $stages * $feed_buffer_ps + 0.55 * $distance / double($micron)}]
+    # Late feeds count double against early ones of the same error
+    set error [expr {$expected - ($mean - 50)}]
+    set error [expr {$error > 0 ? 2 * $error : -$error}]
     if {$best eq "" || $error < $best_error} {
       set best $tap
       set best_error $error
@@ -70,18 +80,35 @@ dict for {name net_name} $::flow_sram_clocks {
     utl::error FLW 971 "No net of the free clock tree arrives early enough for $name"
   }
 
-  # Beside the pin, on the side the SRAM's pins face
+  # A chain from beside the feeding net's driver towards the pin, so that no
+  # long wire hangs on a net of the tree: in run 015 a 272.6 um wire from
+  # the buffer beside u_lb_luma0 loaded the free registers' root net and put
+  # them 41 ps behind the gated ones on average (SS)
   set label [string map {. _ / _} $name]
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_$label]
-  set side [expr {[$sram getOrient] in {MY R180} ? 1 : -1}]
-  $buffer setLocation [expr {$x + $side * round(3.0 * $micron)}] [expr {$y - round(1.0 * $micron)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [lindex $best 1]
-  set clock_net [odb::dbNet_create $block sram_clock_net_$label]
-  [$buffer findITerm Y] connect $clock_net
-  $pin connect $clock_net
-  utl::info FLW 972 [format "%s clock from %s, %.1f um away" $name [[lindex $best 1] getName] \
-    [expr {$best_distance / double($micron)}]]
+  lassign [[lindex $best 0] getLocation] tx ty
+  set stages [expr {max(1, int(ceil($best_distance / double($feed_step))))}]
+  set source [lindex $best 1]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    # Along the x leg, then the y leg, of the path from the driver to the pin
+    set along [expr {$stage * $best_distance / double($stages)}]
+    set dx [expr {abs($x - $tx)}]
+    if {$along <= $dx} {
+      set bx [expr {$tx + ($x >= $tx ? 1 : -1) * $along}]
+      set by $ty
+    } else {
+      set bx $x
+      set by [expr {$ty + ($y >= $ty ? 1 : -1) * ($along - $dx)}]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_${label}_$stage]
+    $buffer setLocation [expr {round($bx)}] [expr {round($by) + round(1.0 * $micron)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    set source [odb::dbNet_create $block sram_clock_net_${label}_$stage]
+    [$buffer findITerm Y] connect $source
+  }
+  $pin connect $source
+  utl::info FLW 972 [format "%s clock from %s, %.1f um away, through %d buffers" $name \
+    [[lindex $best 1] getName] [expr {$best_distance / double($micron)}] $stages]
 }
 global_connect
 detailed_placement
@@ -90,6 +117,42 @@ dict for {name net_name} $::flow_sram_clocks {
   set arrival [get_property [get_pins $name/clk] arrival_min_rise]
   utl::info FLW 974 [format "%s clock %.1f ps against the registers' mean (fast)" $name [expr {$arrival - $mean}]]
 }
+
+# Free registers against gated ones, after the SRAM feeds: a wire hung on a
+# net of the tree shows as a gap between the two groups' mean arrivals
+proc walk_clock_sinks {net tag} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gclk [[$inst findITerm GCLK] getNet]
+      if {$gclk ne "NULL"} { walk_clock_sinks $gclk gated }
+    } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} { walk_clock_sinks $out $tag }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+      dict lappend ::flow_clock_sinks $tag "[$inst getName]/CLK"
+    }
+  }
+}
+set ::flow_clock_sinks {free {} gated {}}
+walk_clock_sinks [[$block findBTerm clk] getNet] free
+set group_means {}
+foreach tag {free gated} {
+  set pins [dict get $::flow_clock_sinks $tag]
+  if {![llength $pins]} {
+    utl::error FLW 978 "No $tag register found below the clk port"
+  }
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  dict set group_means $tag [expr {$sum / [llength $pins]}]
+}
+utl::info FLW 977 [format "Mean clk arrival of %d free registers %.1f ps, of %d gated ones %.1f ps (slow)" \
+  [llength [dict get $::flow_clock_sinks free]] [dict get $group_means free] \
+  [llength [dict get $::flow_clock_sinks gated]] [dict get $group_means gated]]
 
 # ----------------------------------------------------------------------------
 # Port registers near the mean arrival
