@@ -20,3 +20,8 @@ run,rtl,lanes,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area
 013-routed,commit 5dd269e (frozen),3,detailed route (stopped in pass 3),,,,,6997 markers after pass 2,,,runs/013-routed.rst
 014-routed-gds,commit 5dd269e (frozen),3,detailed route (stopped after pass 5),,,,,1 marker after pass 5,36101 (SRAMs in),142139,runs/014-routed-gds.rst
 014-routed-gds,commit 5dd269e (frozen),3,sign-off on the routed block (SS setup; FF hold),-15.7,-72.5,-1.8,,drc not ended,,,runs/014-routed-gds.rst
+015-rebuild,commit 5dd269e (frozen),3,detailed placement + setup repair,-3.5,-10.0,-13.8,,,18594 (scan swap),124437,runs/015-rebuild.rst
+015-rebuild,commit 5dd269e (frozen),3,clock tree + repair (SRAM feed chains),-9.0,-103.8,+8.8,,,,3750 hold buffers,runs/015-rebuild.rst
+015-rebuild,commit 5dd269e (frozen),3,global route + repair,-31.2,,+10.0,0 (every layer),,,980 hold buffers,runs/015-rebuild.rst
+015-rebuild,commit 5dd269e (frozen),3,detailed route (52 min),,,,,0 markers after pass 6,36017 (SRAMs in),,runs/015-rebuild.rst
+015-rebuild,commit 5dd269e (frozen),3,sign-off on the routed block (SS setup; FF hold),-8.3,-50.6,-4.1,,drc passed (141 windows),,134564,runs/015-rebuild.rst

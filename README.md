@@ -6,51 +6,52 @@ sample per lane per cycle, and sends the filtered samples east exactly 8 cycles 
 the window register. It is hardened as one flat ASAP7 block, `magway_ilf`, with six SRAM macros,
 for a compute clock of 943 ps at SS, 0.63 V, 100 C.
 
-![Placement density of run 012, SRAMs at the west end](doc/images/layout.png)
+![Routed block of run 015: SRAMs at the west end, M5 to M7 wiring shown](doc/images/layout.png)
 
 ## Targets and results
 
 The table gives each target against the latest measured figure and the run that produced it. The
-figures of runs 013 and 014 come from the RTL of commit `5dd269e` (frozen) and the flow of
-commit `73c1013` (run 014: run 013's global route, routed in detail and signed off in full), those
-of the bench from commit `869eea8`. Figures that rest on the SRAMs'
-typical-only timing views are estimates.
+figures of run 015 come from the RTL of commit `5dd269e` (frozen) and the flow of commit `b4c923c`
+(`runs/015-rebuild.rst`), those of the bench from commit `869eea8`. Figures that rest on the
+SRAMs' typical-only timing views are estimates.
 
 | Target                               | Specified                 | Measured                                   | Source                         |
 |--------------------------------------|---------------------------|--------------------------------------------|--------------------------------|
-| Compute clock at SS, 0.63 V, 100 C   | 943 ps                    | routed and extracted: setup -15.7 ps at SS (9 of 44,298 endpoints), hold -1.8 ps at FF (3 scan inputs); +0.1 ps and +10.0 ps at global route | run 014 (sign-off slack) |
-| Placed WNS of the trial netlist      | no worse than -47 ps      | -2.4 ps after setup repair at placement (-56.8 ps before) | runs 012 and 013 |
-| Fabric clock                         | 2.5 ns                    | met at placement, after the tree and at global route | run 013        |
+| Compute clock at SS, 0.63 V, 100 C   | 943 ps                    | routed and extracted: setup -8.3 ps at SS (11 of 43,948 endpoints), hold -4.1 ps at FF (8 endpoints, `scan_in[1]` to scan inputs) | run 015 (sign-off slack) |
+| Placed WNS of the trial netlist      | no worse than -47 ps      | -3.5 ps after setup repair at placement (-50.4 ps before) | run 015 |
+| Fabric clock                         | 2.5 ns                    | met on the routed block                    | run 015 (sign-off slack)       |
 | Throughput (workload run)            | at least 3.0 Gsample/s    | 3.163 Gsample/s                            | sign-off bench                 |
 | Latency, window register to east     | at most 10 cycles, equal  | 8 cycles in every format and component     | sign-off bench (`latency` run) |
-| Cells                                | about 50,000              | 125,751 synthesized, 124,774 placed, 142,139 routed (fill aside) | runs 013 and 014 |
-| Outline                              | about 1.5:1, E-W          | 318.38 x 213.84 um die, 1.49:1             | run 013                        |
-| Starting utilization                 | 52%                       | 52.4% placed                               | run 013                        |
-| SLVT share                           | at most 32% of cells      | 11.0% placed                               | run 013                        |
-| Signal layers                        | M1 to M7, every third M7 track left to the top | checked at placement; M7 at 4.1% of its open tracks at global route; reserved tracks open in the LEF view | runs 013 and 014 |
-| Power layers                         | M8 and M9                 | M9 straps (pins) and M8 straps along the rows | floorplan check, run 013    |
-| Hold buffers                         | budgeted (finding R9)     | 5,140 after the tree, 660 more at global route | run 013                     |
-| Global routing                       | no overflow before detailed routing | 0 on every layer; M7 at 4.1% of its open tracks | run 013                   |
-| Detailed routing                     | no violation              | 1 marker (M6 spacing at a VSS stack landing) after pass 5, where the run was set to stop; 59,343 after pass 0 | run 014 |
-| Macro clocks ahead of their registers| about 30 ps (finding R9)  | 24 to 66 ps ahead at FF when connected (placement parasitics) | run 013 |
-| Static IR drop                       | at most 3% per rail       | 2.22% (VDD) and 1.77% (VSS) on the routed block at the workload's power; estimates (SRAM views typical only) | run 014 (sign-off ir) |
+| Cells                                | about 50,000              | 124,026 synthesized, 124,437 placed, 134,564 standard cells routed (fill aside) | run 015 |
+| Outline                              | about 1.5:1, E-W          | 316.224 x 213.840 um die, 1.48:1           | run 015                        |
+| Starting utilization                 | 52%                       | 52.0% at the floorplan; 55% routed with fill aside | run 015                 |
+| SLVT share                           | at most 32% of cells      | 9.8% routed                                | run 015 (`make check-vt`)      |
+| Signal layers                        | M1 to M7, every third M7 track left to the top | M7 at 6.4% of its open tracks at global route; reserved tracks open in the routed DEF and in the LEF view | run 015 |
+| Power layers                         | M8 and M9                 | M9 straps (pins) and M8 straps along the rows | run 015 (sign-off grid)     |
+| Hold buffers                         | budgeted (finding R9)     | 3,750 after the tree, 980 more at global route | run 015                     |
+| Global routing                       | no overflow before detailed routing | 0 on every layer                 | run 015                        |
+| Detailed routing                     | no violation              | 0 markers after pass 6 (52 minutes on 12 threads); sign-off routing passes; 50 M7 jogs of 12 nets cross reserved M7 tracks (`make check-routed`) | run 015 |
+| Macro clocks ahead of their registers| about 30 ps (finding R9)  | 40 to 74 ps ahead at FF (placement parasitics) | run 015                     |
+| Static IR drop                       | at most 3% per rail       | 2.02% (VDD) and 1.53% (VSS) on the routed block at the workload's power; estimates (SRAM views typical only) | run 015 (sign-off ir) |
 | Bench coverage                       | 90% lines and branches    | 99.8% lines, 99.6% branches                | sign-off coverage              |
 | Mutants caught                       | 26 of 30, 14 of 20 control| 29 of 30, 19 of 20                         | sign-off mutants               |
 
 ## Status
 
-The block is not signed off. The RTL, testbench, model and constraints are complete. Run 014
-took run 013's global-route database (RTL of commit `5dd269e`, flow of commit `73c1013`) through
-detailed routing, fill, the GDS, the ECO stage and a full `signoff run` in both modes at every
-corner. Detailed routing was set to stop after pass 5 and left 1 marker. Of the sign-off checks,
-slack, electrical, clocks and rtl miss (listed with their figures in `signoff/pending`), drc,
-routing and record had not ended when the machine running them was shut down, and every other
-check passed. That machine's build folder went with it, so run 014's databases, GDS and views
-are not on hand; its figures were read off the run's logs while it went on.
+The block is not signed off. The RTL, testbench, model and constraints are complete. Run 015
+rebuilt the block from an empty build folder with the RTL of commit `5dd269e` (frozen) and the
+flow of commit `b4c923c`, and took it through placement, the clock tree, global and detailed
+routing (0 markers, 52 minutes), fill, the GDS, the ECO stage and a full `signoff run` in both
+modes at every corner, 24 minutes. Sign-off passes every check but two,
+slack and electrical, which `signoff/pending` lists with their figures: setup -8.3 ps at SS on 11
+endpoints, hold -4.1 ps at FF on 8 scan inputs behind `scan_in[1]`, and slews over 0.32 ns on 37
+pins at SS and 70 at FF. The project's own track check finds 50 wrong-way M7 jogs of 12 nets
+across reserved M7 tracks, also listed there. Detailed routing now takes 52 minutes, against 3
+hours 44 minutes in run 014, so the ECO round that repairs the misses fits a session.
 
-RTL freeze: the RTL of commit `5dd269e` is frozen. Its placement, clock tree and global route
-(runs 008 to 013) call for no RTL change: the placed setup misses are sizing and buffering misses,
-and setup repair at placement now removes them. A later RTL change needs a reason from a report,
+RTL freeze: the RTL of commit `5dd269e` is frozen. Its placement, clock tree, routing and sign-off
+(runs 008 to 015) call for no RTL change: the remaining setup misses are a few picoseconds on
+11 endpoints, within reach of sizing and buffering. A later RTL change needs a reason from a report,
 a review or a failing test, and is named in `runs/`.
 
 Closed:
@@ -78,41 +79,33 @@ Closed:
   placement, structure, grid, crossings, equiv, macros, gatesim (synthesized and final netlists),
   parasitics, lvs (metal and vias; the SRAMs as black boxes), corners, power, ir, sdc,
   constrained and exceptions on the routed block.
+- Run 015, routed block: detailed routing to 0 markers; sign-off passes lock, size, placement,
+  structure, grid, design, bench, crossings, equiv, coverage, lvs (metal and vias; the SRAMs as
+  black boxes), macros, parasitics, corners, gatesim, power, ir (2.02% VDD, 1.53% VSS,
+  estimates), clocks, constrained, exceptions, sdc, rtl, mutants, drc (141 of 704 windows),
+  routing and goals; the ECO stage, the hand-off views (LEF with the reserved M7 tracks open,
+  netlist, Liberty and SPEF for both corners, GDS, SDC), and the scan, X, Vt and clock checks
+  pass. The rtl check passes since the register arrays are mapped right after `proc` and the
+  registers that synthesis merges, moves or re-encodes are listed under `[[retimed]]`; 8,378 of
+  65,388 compare points rest on random cycles, not on a proof.
+- `.ci/run` passed on a fresh clone of commit `d6221e2` (26 minutes), with the new synthesis.
 - The project's own checks (`make check-scan check-x check-vt check-clock`) each were seen to fail
   on a bad input; the scan shift check also caught a real fault (a net and an instance of one name,
   which no Verilog netlist can hold) in the first clock-tree database of run 010.
 
 Open:
-- Sign-off misses of run 014 (`runs/014-routed-gds.rst`): setup -15.7 ps at SS on 9 endpoints,
-  worst from `ctu_in_valid` through a hold buffer to a clock gate's enable; hold -1.8 ps at FF on
-  3 scan inputs; slew over 0.32 ns on 140 scan-input pins at SS; one port register 49.8 ps after
-  the mean clock arrival (limit 47.15 ps). Global route had read +0.1 ps of setup and +10.0 ps of
-  hold: the repair margins did not cover the step to extracted parasitics. The flow now repairs
-  with 20 ps of setup margin, 15 ps of hold margin and a 20% slew margin.
-- drc, routing and record: no result for run 014 (see above).
-- The sign-off rtl check: 3,158 registers differ, and output `pix_out_data[96]`. Yosys turns the
-  RTL's register arrays into memories and widens them before it maps them to flip-flops, so that
-  flip-flops take the widened memory's word and bit as names (`ring_high[1][0]` holds the RTL's
-  `ring_high[2][0]`) and the check pairs registers with the wrong partners. The flow now maps the
-  arrays to flip-flops right after `proc` (`flow/synth_arrays.tcl`), and the 101 RTL registers
-  that synthesis then merges or makes constant are listed under `[[retimed]]`; on run 013's
-  netlist that left 128 points, which come through 39 netlist registers whose names the RTL lacks
-  (run 013, section 6). Separately, 56 registers of the RTL have no reset and only ever load one
-  value (`pix_out_data[96]`, `cfg_bit_depth[3]`, the lanes' bit-depth stages), so synthesis made
-  them constants, while the check starts them from random values.
-- Detailed routing takes about 3.7 hours on 12 threads and the machine's whole 47 GB of memory
-  with a swap file, and an ECO that changes any net routes the whole block again. The flow now
-  takes more global-route capacity off M2 to M4 and less off M5 to M7, and lands the grid's via
-  stacks on M6 tracks at minimum width, to cut the M2, M3 and M6 markers of the first passes.
-- Port registers: the flow gives early port registers a clock buffer of their own after the tree
-  (25 buffers in run 013). On run 014's extracted layout one of 451 port registers stands 49.8 ps
-  after the mean at SS (limit 47.15 ps); none is early beyond the limit.
-- Clock tree: skew about 150 ps at FF and 170 ps at SS, so hold repair pays for the tree's spread
-  (5,140 buffers); the SRAM clocks stand 24 to 66 ps ahead of the registers at FF.
-- ECO round: run 014 ran the ECO stage on the routed block with nothing to repair, and it kept the
-  routed wiring. Routing only changed nets was tried there and on the stand-in, and fails: the
-  router takes up every net of a database that it did not route in the same session, so a round
-  that changes anything routes the whole block again from its guides.
+- Sign-off misses of run 015 (`runs/015-rebuild.rst`, section 7): setup -8.3 ps at SS on 11
+  endpoints, worst `u_sao_ahead.center_select[0]` to `stage_offset[3]`; hold -4.1 ps at FF on 8
+  endpoints from `scan_in[1]`; slews over 0.32 ns on 37 pins at SS (scan inputs) and 70 at FF.
+  They are for an ECO round on the routed database, which routes the whole block again (about an
+  hour): the router takes up every net of a database that it did not route in the same session.
+- Reserved M7 tracks: 50 wrong-way M7 jogs of 12 nets cross them in the routed DEF, which the
+  project's track check fails on; the abstract LEF shows the tracks open.
+- Setup repair at global route stalls on the gradient unit's paths (-31.2 ps at global-route
+  parasitics), which the extracted layout then meets; the routed misses lie elsewhere.
+- Clock tree: skew 135 ps at SS and 139 ps at FF, so hold repair pays for the spread (3,750
+  buffers after the tree, 980 at global route); the SRAM clocks stand 40 to 74 ps ahead of the
+  registers' mean at FF, against the plan's 30 ps.
 - Cell count. The block is about 2.5 times the planned 50,000 cells: each lane has 12 real 8 by 14
   multipliers and 12 CDEF constraints (about 19,000 cells a lane), and the classifier takes about
   32,000. The sign-off size bar (1.5 times the limits file's 100,000) is met.
