@@ -305,7 +305,8 @@ coverage, lvs (metal and vias traced to the cells' pins; SRAMs as black
 boxes), macros, parasitics, corners, gatesim, power, ir, constrained,
 exceptions, sdc, rtl, mutants and goals. clocks, drc, routing and record
 passed their own items and failed only on their pending rows from run
-014; those rows are removed. slack and electrical miss, as below. antenna is not applicable
+014; those rows are removed. ``--record`` wrote the run's main figures to
+``runs/signoff.csv``, which later runs' record check compares against. slack and electrical miss, as below. antenna is not applicable
 (the kit has no antenna rules).
 
 .. table:: Sign-off figures of the routed block
