@@ -335,6 +335,10 @@ the kind of nets that an ECO round repairs. With the router at 52
 minutes, an ECO round that routes the whole block again now fits a
 session.
 
+A second full run with the updated pending rows (``build/signoff-full15b``,
+without ``--record``) ended SIGNOFF OPEN: 27 checks passed, record among
+them against ``runs/signoff.csv``, and slack and electrical are open.
+
 8 Left for the Next Round
 =========================
 

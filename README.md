@@ -88,7 +88,10 @@ Closed:
   pass. The rtl check passes since the register arrays are mapped right after `proc` and the
   registers that synthesis merges, moves or re-encodes are listed under `[[retimed]]`; 8,378 of
   65,388 compare points rest on random cycles, not on a proof.
-- `.ci/run` passed on a fresh clone of commit `d6221e2` (26 minutes), with the new synthesis.
+- `.ci/run` passed on fresh clones of commit `d6221e2` (26 minutes), with the new synthesis, and
+  of the run-015 record (21 minutes).
+- A second full sign-off run on run 015's block with the updated pending rows
+  (`build/signoff-full15b`) ends SIGNOFF OPEN: 27 checks pass, slack and electrical are open.
 - The project's own checks (`make check-scan check-x check-vt check-clock`) each were seen to fail
   on a bad input; the scan shift check also caught a real fault (a net and an instance of one name,
   which no Verilog netlist can hold) in the first clock-tree database of run 010.
