@@ -5,8 +5,9 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size is about 50,000 cells; this is a ceiling of twice that
-cells = 100000
+# Planned size is about 125,000 cells, as first synthesized at three lanes;
+# this is a ceiling of twice that
+cells = 250000
 
 [limits]
 ir_drop_pct = 3.0
@@ -94,3 +95,12 @@ min    = 3.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 10
+
+# ----------------------------------------------------------------------------
+# Outline at RTL freeze
+# ----------------------------------------------------------------------------
+
+# Die that 52% starting utilization gives for the frozen RTL's cells and SRAMs
+[[goal]]
+figure = "die_area_um2"
+max    = 68000
