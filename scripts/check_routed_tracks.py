@@ -4,7 +4,8 @@
 # ============================================================================
 """Read the routed DEF and fail on any signal wire above M7, or any M7 wire
 or via landing within wire spacing of a reserved track (0.144 um plus
-multiples of 0.192 um from the die origin)."""
+multiples of 0.192 um from the die origin). With --nets FILE, the names of
+the nets that have such shapes are written to FILE, one a line."""
 
 import math
 import re
@@ -21,6 +22,13 @@ def on_reserved(x_min, x_max):
     return FIRST + index * PITCH < x_max + REACH - 1e-9
 
 
+def via_layers(name):
+    match = re.match(r"(?:VIA|via)(\d)_?(\d)", name) or re.match(r".*M(\d)_M(\d)", name)
+    if not match:
+        return None
+    return f"M{match.group(1)}", f"M{match.group(2)}"
+
+
 def main():
     units = 1000.0
     origin = 0.0
@@ -29,9 +37,16 @@ def main():
     point = None
     m7_shapes = 0
     blocked = []
+    blocked_nets = set()
     high = []
     net = ""
-    for line in open(sys.argv[1]):
+    arguments = sys.argv[1:]
+    net_file = None
+    if "--nets" in arguments:
+        position = arguments.index("--nets")
+        net_file = arguments[position + 1]
+        del arguments[position:position + 2]
+    for line in open(arguments[0]):
         if line.startswith("UNITS DISTANCE MICRONS"):
             units = float(line.split()[3])
         elif line.startswith("DIEAREA"):
@@ -76,6 +91,7 @@ def main():
                     low, top = min(point[0], x), max(point[0], x)
                     if on_reserved(low - origin - HALF_WIDTH, top - origin + HALF_WIDTH):
                         blocked.append(f"{net} wire x {low:.3f}-{top:.3f}")
+                        blocked_nets.add(net)
                 point = (x, y)
                 index = close + 1
                 continue
@@ -83,7 +99,15 @@ def main():
                 m7_shapes += 1
                 if on_reserved(point[0] - origin - HALF_WIDTH, point[0] - origin + HALF_WIDTH):
                     blocked.append(f"{net} via {token} at x {point[0]:.3f}")
+                    blocked_nets.add(net)
+            # The route goes on in the via's other layer
+            layers = via_layers(token)
+            if point is not None and layers and layer in layers:
+                layer = layers[1] if layer == layers[0] else layers[0]
             index += 1
+    if net_file:
+        with open(net_file, "w") as output:
+            output.writelines(f"{name}\n" for name in sorted(blocked_nets))
     for entry in blocked[:10]:
         print(f"on a reserved track: {entry}")
     for name in sorted(set(high))[:10]:
