@@ -18,3 +18,5 @@ video decoder, hardened as one flat ASAP7 block at 943 ps.
    units
    integration
    design_review
+   stage_slack
+   release_notes

@@ -7,8 +7,14 @@ Magway-ILF Integration Notes
 =============================
 
 The decoder top instantiates Magway-ILF twice, once for each filter slice.
-Both instances use the same GDS, LEF, Liberty and netlist. This document lists
-what the top level must provide and what it can rely on.
+Both instances use the same GDS, LEF, Liberty, netlist, SPEF and SDC views.
+This document gives what the top level must provide and what it can rely on.
+
+The views and the measured figures below come from run 015
+(``runs/015-rebuild.rst``), built from the RTL of commit ``5dd269e`` with the
+flow of commit ``b4c923c``. That run ended sign-off open on small setup, hold
+and slew misses, so the block is not yet signed off, and its figures will be
+replaced by those of the signed-off run.
 
 1 Picture Delivery
 ==================
@@ -33,29 +39,315 @@ The write-back receiver follows the link protocol of :doc:`interface` section
 throughput when it returns a credit in the cycle after it takes a beat. Each
 cycle of credit return added to that loop needs one more entry.
 
-3 Clocks and Resets
-===================
+3 Placement
+===========
 
-``clk`` and ``hclk`` are asynchronous to each other. ``ahb_hresetn`` must be
-released in step with ``hclk``, as AHB-Lite requires. ``rst_n`` may be
-asserted and released at any time. The port budgets of the block are given
-below. They count from the mean clock arrival at the block's registers.
+3.1 Outline and Pins
+--------------------
 
-.. table:: Port budgets (mode ``func``)
+The block is a rectangle of 316.224 x 213.840 um with its origin at the
+lower-left corner (run 015). Its signal pins lie on three edges, as listed
+below from the run-015 LEF. The north edge has no pins.
 
-   ===================  =====  ==========================
-   Ports                Clock  Input and output delay
-   ===================  =====  ==========================
-   ``pix_in_*``         clk    425 ps
-   ``ctu_in_*``         clk    470 ps
-   ``pix_out_*``        clk    380 ps
-   ``ahb_*``            hclk   1.25 ns
-   ===================  =====  ==========================
+.. table:: Signal pins by edge (run 015)
 
-4 Physical
-==========
+   =====  ==============================================  =====  =====================
+   Edge   Ports                                           Pins   Layer
+   =====  ==============================================  =====  =====================
+   West   ``pix_in_*``, ``ctu_in_*``                      196    M6
+   East   ``pix_out_*``                                   132    M4 and M6, alternate
+   South  ``ahb_*``, ``clk``, ``hclk``, ``rst_n``,        115    M5
+          ``scan_*``, ``test_mode``
+   =====  ==============================================  =====  =====================
 
-Every third M7 track over the block belongs to the top level for the
-reference-fetch bus, and the LEF leaves those tracks open. The block's supply
-pins are on M9. The static IR-drop limit of 3% per rail covers the block
-alone, so the top level's own drop must be budgeted on top of it.
+The south pins lie between x = 136.6 um and 303.3 um, east of the SRAMs,
+with ``clk`` at 164.412 um and ``hclk`` at 165.900 um (pin centres).
+
+3.2 Orientations
+----------------
+
+M7 runs north-south, so the tracks that the block leaves to the top are x
+positions. The block may be placed in orientation N or FS.
+
+FS mirrors the block about its horizontal axis and leaves every x position
+as it is. The reserved tracks, the M5 pins and the M9 pin straps of an FS
+instance therefore lie at the same x as those of an N instance, and both
+orientations use one x grid. The sample ports keep their sides, with
+the input on the west edge facing the decoder and the output on the east
+edge facing the write-back. Only the south edge, with the clocks, resets,
+AHB-Lite and test ports, moves to the north. The two instances can thus
+stand side by side or one above the other, with their control edges facing
+each other or apart.
+
+S and FN are not allowed. They mirror the block east-west, which puts the
+sample input on the east edge and the output on the west edge, against the
+data flow of the decoder. They also move the reserved tracks to 0.048 um past
+a multiple of 0.192 um from the instance's origin, so that a mirrored
+instance needs an x grid of its own, 0.096 um off that of an N instance. On
+that grid the south pins fall half an M5 pitch off the kit's default M5
+tracks. The orientations E, W, FE and FW turn M7 east-west, across the
+reference-fetch bus, and are not allowed either.
+
+3.3 Placement Grid
+------------------
+
+The grid below is given for a top level whose reserved M7 tracks lie at
+0.144 um plus multiples of 0.192 um from its own origin, as in the block.
+These are every third track of the kit's default M7 grid (0.016 um plus
+multiples of 0.064 um). A top level that reserves the tracks through another
+x position ``R`` adds ``R`` - 0.144 um to every x below. The placement point
+is the lower-left corner of the placed instance, as DEF gives it, and ``n``
+and ``m`` are integers.
+
+.. table:: Placement grid
+
+   ===========  ===========  ===================  ==================================================
+   Orientation  x (um)       y (um)               Pins on the kit's default tracks
+   ===========  ===========  ===================  ==================================================
+   N            0.192 n      0.192 m              Every signal pin
+   FS           0.192 n      0.016 + 0.064 m      M5 and M6 pins. The M4 pins of the east edge lie
+                                                  8 nm or more off the M4 tracks.
+   ===========  ===========  ===================  ==================================================
+
+On this grid every reserved M7 track of each instance lands on a reserved
+track of the top, and every reserved track of the top that crosses an
+instance is one that the block leaves open. The x grid follows from the M7
+tracks alone. The y grid serves only to put the edge pins on tracks. In FS
+the M4 and M6 pins of the east and west edges lie at other offsets from the
+instance's origin, and no y puts both layers on the default tracks.
+
+``make check-lef-placement`` reads the LEF view and checks both orientations
+at the first two points of the grid. The make variables
+``TOP_TRACK_ORIGIN``, ``TOP_TRACK_PITCH``, ``INSTANCE_X``, ``INSTANCE_STEP``
+and ``INSTANCE_ORIENT`` describe another top level. On the LEF of run 015 the
+check passes, with 1,647 reserved tracks on top tracks in each orientation
+and none of the block's 23,702 M7 shapes within spacing of a top track. It
+fails with ``INSTANCE_X=0.064``, one M7 track off the grid.
+
+3.4 Routing over the Block
+--------------------------
+
+The top routes over an instance only on the reserved M7 tracks, for the
+reference-fetch bus, and on M9 to the supply pins. The LEF obstructions are
+the block's own shapes without bloat, so that the reserved tracks stay open,
+and the gaps between them on M1 to M9 are not free for the top. The top
+therefore places routing blockages over each instance on M1 to M8, on M9
+beside the pin straps, and on M7 between the reserved tracks.
+
+The routed database of run 015 still has an open item against the reserved
+tracks in the project's routed-DEF check (``own:reserved_m7`` in
+``signoff/pending``), which must be closed before the GDS is merged.
+
+4 Clocks
+========
+
+4.1 Insertion Delay and Skew
+----------------------------
+
+``clk`` and ``hclk`` are asynchronous to each other, and the top needs no
+relation between them. The port budgets of section 5 count from the mean
+arrival of each clock at the block's registers. The top therefore balances
+each clock pin as a sink whose insertion delay is the mean below, at each
+corner.
+
+The figures were measured by ``make check-clock`` on the routed database of
+run 015 (``final.odb``) with its extracted parasitics
+(``views/magway_ilf.slow.spef``). The two SPEF views of run 015 differ only
+in their date line, so the FF figures rest on the same parasitics as the SS
+figures.
+
+.. table:: Clock insertion delay at the registers (run 015, routed, extracted)
+
+   ========  ======  ========  =========  ========  =========  =========
+   Clock     Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Registers
+   ========  ======  ========  =========  ========  =========  =========
+   ``clk``   SS      354.7     390.4      436.9     82.2       21,001
+   ``clk``   FF      213.3     241.2      279.5     66.1       21,001
+   ``hclk``  SS      122.4     125.0      133.9     11.5       210
+   ``hclk``  FF      71.0      72.9       80.2      9.2        210
+   ========  ======  ========  =========  ========  =========  =========
+
+The clock pins of the six SRAMs are scheduled ahead of the registers around
+them, so that the SRAM inputs get their hold time. Their lead on the ``clk``
+register mean, from the same run and check, is given below.
+
+.. table:: SRAM clock lead on the ``clk`` register mean (run 015, routed, extracted)
+
+   =======================  =======  =======
+   SRAM                     SS (ps)  FF (ps)
+   =======================  =======  =======
+   ``u_coef.u_sram``        58.7     31.1
+   ``u_lb_chroma0.u_sram``  65.0     37.6
+   ``u_lb_chroma1.u_sram``  115.5    62.1
+   ``u_lb_luma0.u_sram``    104.4    48.5
+   ``u_lb_luma1.u_sram``    82.3     46.5
+   ``u_lb_luma2.u_sram``    126.8    70.5
+   =======================  =======  =======
+
+The Liberty views of run 015 also carry clock-tree-path arcs on both clock
+pins, written by the timing-model generator. They do not agree with the
+table above (``clk`` at SS from 125.9 ps on the minimum rising arc to 333.2
+ps on the maximum falling arc). A top-level tree that balances on those arcs
+must be checked against the table until the two are reconciled.
+
+4.2 Uncertainty and Derates
+---------------------------
+
+The block's constraints (``constraints/magway_ilf.func.sdc`` and
+``magway_ilf.shift.sdc``) carry 28 ps of setup uncertainty on ``clk`` and
+75 ps on ``hclk`` in mode ``func``, 75 ps on both in mode ``shift``, and
+10 ps of hold uncertainty, with a 5% OCV derate on cells and nets.
+
+5 Port Budgets
+==============
+
+A budget is the time that the top may take outside the block, counted from
+the clock edge at the mean register arrival of section 4. For an input it
+covers the launch in the top and the wire to the pin. For an output it
+covers the wire from the pin and the setup of the capturing register. The
+minimum input and output delay is 0 ps on every port, against the same
+reference. The budgets
+assume that each input is driven by a ``BUFx4_ASAP7_75t_R`` and that each
+output drives 10 fF.
+
+The budgets of mode ``func`` are given below, from
+``constraints/magway_ilf.func.sdc``.
+
+.. table:: Port budgets, mode ``func`` (943 ps and 2.5 ns)
+
+   ==========================================================  ======  =========  ==========
+   Ports                                                       Clock   Input      Output
+   ==========================================================  ======  =========  ==========
+   ``pix_in_valid``, ``pix_in_data``                           clk     425 ps
+   ``pix_in_ready``                                            clk                425 ps
+   ``ctu_in_valid``, ``ctu_in_data``                           clk     470 ps
+   ``ctu_in_ready``                                            clk                470 ps
+   ``pix_out_credit``, ``pix_out_ack``                         clk     380 ps
+   ``pix_out_valid``, ``pix_out_data``, ``pix_out_active``     clk                380 ps
+   ``scan_in[6:0]``, ``scan_out[6:0]``                         clk     300 ps     300 ps
+   ``scan_in[7]``, ``scan_out[7]``                             hclk    300 ps     300 ps
+   ``ahb_hresetn`` and the other AHB-Lite inputs               hclk    1,250 ps
+   ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``            hclk               1,250 ps
+   ==========================================================  ======  =========  ==========
+
+``scan_en`` and ``test_mode`` must be held low in mode ``func``. ``rst_n`` is
+asynchronous and has no budget. The block bounds its path from the pin to
+the reset synchronizer, and the top must drive it without glitches.
+
+The budgets of mode ``shift`` are given below, from
+``constraints/magway_ilf.shift.sdc``. Both clocks run at 10 ns and
+``test_mode`` is held high. ``scan_en`` is timed against both clocks, so that
+its change between shift and capture reaches every scan flop in time.
+
+.. table:: Port budgets, mode ``shift`` (10 ns on both clocks)
+
+   ==========================================================  ======  =========  ==========
+   Ports                                                       Clock   Input      Output
+   ==========================================================  ======  =========  ==========
+   ``pix_in_*``, ``ctu_in_*``, ``pix_out_*``, ``scan_*[6:0]``  clk     4,000 ps   4,000 ps
+   ``ahb_*``, ``scan_in[7]``, ``scan_out[7]``                  hclk    4,000 ps   4,000 ps
+   ``scan_en``                                                 both    4,000 ps
+   ==========================================================  ======  =========  ==========
+
+6 Resets
+========
+
+Each clock domain has its own active-low reset, listed below. Every register
+has a synchronous reset, because no ASAP7 scan flop has an asynchronous one,
+so each clock must run while its reset is asserted.
+
+.. table:: Resets
+
+   ===============  ======  =================================  =====================  ==========================
+   Port             Domain  Assertion                          Release                Shortest low pulse
+   ===============  ======  =================================  =====================  ==========================
+   ``rst_n``        clk     Any time, through a synchronizer   Any time               Two rising edges of clk
+   ``ahb_hresetn``  hclk    Any time, acts two hclk edges      In step with hclk,     Three rising edges of hclk
+                            after the pin falls                as AHB-Lite requires
+   ===============  ======  =================================  =====================  ==========================
+
+The two resets may be asserted and released in any order. At power-up both
+are asserted with both clocks running. Once both are released, the register
+file transfers its reset configuration to the ``clk`` domain, and the west
+ready outputs stay low until it has arrived. The east link comes up as
+:doc:`interface` section 4.2 gives. The effects of each reset alone are
+specified in :doc:`interface` section 6.
+
+7 Scan
+======
+
+Every register of the block is on one of 8 scan chains, and no chain crosses
+a clock domain. In mode ``shift`` both clocks run at 10 ns from their pins,
+and ``test_mode`` opens every clock gate. The chains of run 015, as the
+project's routed check (``make check-routed``) traced them in its final
+database, are listed below.
+
+.. table:: Scan chains (run 015)
+
+   =========  =======  ===========  ==================================
+   Chain      Clock    Registers    Ports
+   =========  =======  ===========  ==================================
+   0 to 5     clk      3,001 each   ``scan_in[i]`` to ``scan_out[i]``
+   6          clk      2,995        ``scan_in[6]`` to ``scan_out[6]``
+   7          hclk     210          ``scan_in[7]`` to ``scan_out[7]``
+   =========  =======  ===========  ==================================
+
+A full load takes as many shift cycles as the longest chain. Chain 7 shifts
+on ``hclk``, so the tester drives both clocks. The chains are stitched by
+location after the clock tree is built, and their lengths can change in a
+later run.
+
+8 Power
+=======
+
+8.1 Supply Pins
+---------------
+
+The supply pins are M9 straps, 1.6 um wide, that run north-south over the
+height of the block from about 2.15 um to 211.69 um. They are listed below
+from the run-015 LEF, with centres measured from the instance's west edge.
+An FS instance has them at the same x.
+
+.. table:: M9 supply pins (run 015)
+
+   =====  ======  ===============  ==========
+   Net    Straps  First centre     Pitch
+   =====  ======  ===============  ==========
+   VSS    33      3.28 um          9.6 um
+   VDD    32      8.08 um          9.6 um
+   =====  ======  ===============  ==========
+
+The 9.6 um pitch is 50 reserved-track pitches, so instances whose x differ
+by a multiple of 9.6 um present their straps at the same positions of a top
+grid of that pitch. The block's IR-drop figure takes every strap as a feed
+point, so the top connects every strap of both nets.
+
+8.2 IR-Drop Share
+-----------------
+
+The specification's limit of 3% of the supply on each rail covers the drop
+in the block and in the top grid together, since the two add. The block's
+share, from the sign-off IR check of run 015 at the workload's power, is
+given below with what is left for the top. Each instance draws 81.3 mW at
+that workload (run 015, estimate).
+
+.. table:: Static IR drop per rail (run 015, estimates)
+
+   =====  =================  =====  ==================
+   Rail   Block              Limit  Left for the top
+   =====  =================  =====  ==================
+   VDD    2.02% (14.1 mV)    3%     0.98%
+   VSS    1.53% (10.7 mV)    3%     1.47%
+   =====  =================  =====  ==================
+
+The top's own drop is measured from its supply sources to the block's M9
+pins, with both instances drawing their power at once.
+
+9 SRAM Timing
+=============
+
+The six SRAM macros have Liberty views at the typical corner only. Sign-off
+times their arcs at SS and FF with a 10% derate in place of the 5% OCV, and
+every figure that rests on them is an estimate. In this document those are
+the power and IR-drop figures of section 8. The port budgets of section 5 do
+not depend on them, because no port path passes through an SRAM.
