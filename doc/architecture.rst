@@ -130,7 +130,7 @@ the co-located luma 8x8 block from the direction store.
 ==========
 
 The lane pipeline has no stall. The output unit reserves an east credit for
-each row that it issues from the window, so a sample that leaves the window
+each row that it issues from the window, so a row loaded into the window
 register always reaches the east port 8 cycles later. Missing input, group
 entries or credits only insert bubbles ahead of the window. Each block's
 filter is read from the coefficient SRAM into the group stream before the
@@ -280,3 +280,61 @@ The period of 943 ps carries 28 ps of setup uncertainty and a 5% OCV derate,
 and macro arcs carry 10%. A line-buffer read therefore leaves about 610 ps
 after the SRAM's 240 ps clock-to-output, and a west input leaves about 470 ps
 after its 425 ps external delay. SLVT cells are at most 32% of all cells.
+
+The block was first estimated at about 50,000 cells. The first synthesis
+(run 001) gave 135,948 cells at three lanes and 158,482 at four, so the plan
+was corrected to about 125,000 cells at three lanes, with a limit of twice
+that in the block's limits file. Each lane holds twelve signed 8 by 14
+multipliers of its own with their adder tree, and twelve tap clips, each
+with the ALF clip and the CDEF constraint of one tap pair. That is about
+19,700 cells a lane. The classifier and the coefficient unit take about
+32,800 more, since the ALF gradients and the CDEF direction search run at
+the column rate.
+
+The cells by unit were counted at three lanes by two hierarchical syntheses
+of the frozen RTL with run 015's synthesis settings, each in a build folder
+of its own. The unit count keeps the boundaries of the units of section 3
+(``SYNTH_KEEP_MODULES``) and flattens everything inside them. The module
+count keeps every module (``SYNTH_HIERARCHICAL=1``,
+``SYNTH_MINIMUM_KEEP_SIZE=0``). The table gives both counts, and the
+registers of the unit count.
+
+.. table:: Synthesized cells by unit at three lanes (unit and module counts)
+
+   =================  ==========  =========  ============
+   Unit               Unit count  Registers  Module count
+   =================  ==========  =========  ============
+   Input                   2,002        600         2,114
+   Line buffer            10,838      1,870        11,084
+   Column delay            9,385      4,417         9,382
+   Classifier             28,286      3,513        29,563
+   Coefficient             4,483        447         4,694
+   Window                 19,753      5,422        19,735
+   Lanes (three)          59,244      5,181        73,799
+   Output                    409         75           408
+   Register file           1,070        198         1,070
+   Crossings                 299         48           300
+   Top level                   9          0             9
+   SRAM macros                 6          0             6
+   Total                 135,784     21,771       152,164
+   =================  ==========  =========  ============
+
+A lane takes 19,638 to 19,953 cells in the unit count, lane 0 the most. In
+the module count the twelve tap clips take 12,942 of a lane's 24,286 cells,
+and the multipliers with their adder tree 5,353. The CDEF direction search
+takes 14,218 cells of the classifier and the ALF gradients 9,441.
+
+The flat synthesis of run 015 gave 124,026 cells and 21,211 registers. The
+unit count lies 11,758 cells (9.5%) above it and the module count 28,138
+cells (22.7%), because flat synthesis merges and removes logic across the
+boundaries that the hierarchical counts keep. Of the 560 registers that it
+saves against the unit count, 506 are in the window, 32 in the column delay,
+21 in the lanes and one in the output unit. The rest of the difference is
+logic and buffers, which the flat netlist does not assign to units. The
+counts by unit therefore give the shares of the block, and its size is the
+flat count.
+
+Run 015's netlist has 16,814 um2 of standard cells, 18,594.5 um2 after the
+swap to scan flops, and the SRAMs add 15,370 um2. At 52% utilization this
+needs a core of about 65,300 um2, and run 015's core of 311.904 by 209.520 um
+(65,350 um2) holds it at 52.0%.

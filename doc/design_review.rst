@@ -85,6 +85,21 @@ The second review found the cases S1 to S6.
                    sets: 64 + 200 + 8 words exceed 256             filters share a word: 200 + 32 = 232 words          ``alf_aps``)
    ====  ========  ==============================================  ==================================================  ========================
 
+Verification after the RTL freeze found the fault V1.
+
+.. table:: Verification after the RTL freeze
+
+   ====  ========  ==============================================  ==================================================  ========================
+   ID    Severity  Failing case                                    Fix                                                 Covered by
+   ====  ========  ==============================================  ==================================================  ========================
+   V1    medium    One lane stage moved ahead of the window        The specification names the window register's       ``make latency-proof``
+                   register leaves 11 cycles from credit to beat,  load as the start of the count. A tap bound into    (``latency`` and
+                   which the testbench took as a latency of 8. It  the window unit times every beat from that load,    ``alf_sao``), and
+                   timed one luma and one chroma beat per format   and each credit to its row's load, in               ``latency`` at the
+                   and none after a reset                          ``make latency-proof``. The sign-off bench stays    ports (run 016)
+                                                                   at the ports and times each credit to its beat
+   ====  ========  ==============================================  ==================================================  ========================
+
 2 Cases That Held
 =================
 

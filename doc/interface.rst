@@ -255,21 +255,29 @@ credit per cycle. The link protocol is shown below.
                                               and ``pix_out_ack`` is low
    =========================================  ============================================================
 
-The block reserves a credit when a row leaves the window register, so a beat
-never waits at the east port. With a receiver that returns a credit in the
-cycle after it takes a beat, full throughput needs 16 entries. The receiver
-may have at most 63 credits outstanding.
+The block reserves a credit for each row that it loads into the window
+register, so a beat never waits at the east port. With a receiver that
+returns a credit in the cycle after it takes a beat, full throughput needs 16
+entries. The receiver may have at most 63 credits outstanding.
 
 4.3 Latency
 -----------
 
-A sample reaches ``pix_out_data`` exactly 8 cycles after its row is loaded into
-the window register, in every format and component. The coefficient read is
-not on this path, because each block's filter is prefetched before the window
-reaches it. At the ports the latency is seen as follows: when the block has a
-row ready to issue and no credit, a credit granted in cycle ``t`` gives a beat
-on ``pix_out_valid`` in cycle ``t + 11``. The 3 cycles before the window
-register are the pin register, the credit counter and the issue decision.
+The latency is counted from the clock edge at which the window register of
+the window unit (``u_window``) loads a row. The register loads at the end of
+every cycle in which the unit issues a row (``issue`` high). The row's samples
+are on ``pix_out_data``, with ``pix_out_valid`` high, from the eighth clock
+edge after that edge, so the latency is exactly 8 cycles in every format and
+component, also for a row that has waited for a credit. Rows in the lanes
+when ``pix_out_active`` falls are discarded.
+
+The coefficient store is read ahead of this count. Each block's filter is read
+into a group entry of the window unit before the window reaches the block,
+and the window register loads it with the row.
+
+When the block holds a row ready to issue and no credit, a credit granted in
+cycle ``t`` loads the row at the end of cycle ``t + 2`` (pin register, credit
+counter, issue), 3 cycles after the credit.
 
 5 Registers
 ===========

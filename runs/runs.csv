@@ -25,3 +25,4 @@ run,rtl,lanes,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area
 015-rebuild,commit 5dd269e (frozen),3,global route + repair,-31.2,,+10.0,0 (every layer),,,980 hold buffers,runs/015-rebuild.rst
 015-rebuild,commit 5dd269e (frozen),3,detailed route (52 min),,,,,0 markers after pass 6,36017 (SRAMs in),,runs/015-rebuild.rst
 015-rebuild,commit 5dd269e (frozen),3,sign-off on the routed block (SS setup; FF hold),-8.3,-50.6,-4.1,,drc passed (141 windows),,134564,runs/015-rebuild.rst
+016-latency-proof,commit 5dd269e (frozen),3,testbench: sign-off design and bench passed; latency proof 8 cycles on every beat,,,,,,,,runs/016-latency-proof.rst

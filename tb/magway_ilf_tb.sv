@@ -481,6 +481,150 @@ module magway_ilf_tb;
     end
 
     // ========================================================================
+    // Latency monitor
+    // ========================================================================
+
+    localparam int LATENCY_CYCLES = 8;
+    localparam int CREDIT_TO_LOAD = 3;
+
+    // The count starts at the edge at which the window register loads a row.
+    // Only the latency proof sees that edge, through a tap that its build
+    // binds into the window unit, and it times every beat from it. The
+    // sign-off bench sees the ports alone and times credits to beats.
+`ifdef LATENCY_PROOF
+    localparam bit WINDOW_TAP = 1;
+`else
+    localparam bit WINDOW_TAP = 0;
+`endif
+
+    // Rows in the lanes, as {lanes, column, row, component} like the beat
+    longint        load_cycles [$];
+    logic [19:0]   load_rows [$];
+    int            latency_stream  = 0;
+    int            latency_beats [4][3];
+    int            latency_low [4][3];
+    int            latency_high [4][3];
+    int            latency_misses  = 0;
+    int            rows_discarded  = 0;
+    longint        last_load_cycle = 0;
+    longint        last_exit_cycle = 0;
+    longint        link_down_cycle = -1;
+
+    function automatic void clear_latency();
+        for (int s = 0; s < 4; s++)
+            for (int c = 0; c < 3; c++) begin
+                latency_beats[s][c] = 0;
+                latency_low[s][c]   = 0;
+                latency_high[s][c]  = 0;
+            end
+        latency_misses = 0;
+        rows_discarded = 0;
+    endfunction
+
+    function automatic string row_text(logic [19:0] row);
+        return $sformatf("comp %0d row %0d col %0d lanes %b", row[1:0], row[4:2], row[15:5], row[19:16]);
+    endfunction
+
+`ifdef LATENCY_PROOF
+    // East beat as the monitor sees it. LATENCY_PROBE_LATE delays it by one
+    // cycle to show that the check fails on a late beat.
+    logic          east_valid;
+    logic [127:0]  east_data;
+
+`ifdef LATENCY_PROBE_LATE
+    always @(negedge clk) begin
+        east_valid <= pix_out_valid;
+        east_data  <= pix_out_data;
+    end
+`else
+    assign east_valid = pix_out_valid;
+    assign east_data  = pix_out_data;
+`endif
+
+    // Sampled between edges, so that every value is settled. The tap
+    // publishes a load at the edge after it, so a load made while the east
+    // link was down is discarded when it arrives.
+    always @(negedge clk) begin
+        magway_latency_pkg::window_load_t  load;
+        logic [19:0]  beat_row;
+        logic [19:0]  loaded_row;
+        longint       latency;
+        int           component;
+
+        while (magway_latency_pkg::loads.size() > 0) begin
+            load = magway_latency_pkg::loads.pop_front();
+            if (load.cycle <= link_down_cycle) begin
+                rows_discarded++;
+            end else begin
+                load_cycles.push_back(load.cycle);
+                load_rows.push_back(load.row);
+            end
+        end
+
+        if (u_receiver.enabled && east_valid) begin
+            beat_row = {east_data[99:96], east_data[115:105], east_data[104:102], east_data[101:100]};
+            if (load_rows.size() == 0) begin
+                latency_misses++;
+                fail($sformatf("latency: beat (%s) with no row loaded into the window register", row_text(beat_row)));
+            end else begin
+                latency         = cycle - load_cycles.pop_front();
+                loaded_row      = load_rows.pop_front();
+                last_load_cycle = cycle - latency;
+                last_exit_cycle = cycle;
+                component       = beat_row[1:0] > 2 ? 2 : beat_row[1:0];
+                if (loaded_row != beat_row)
+                    fail($sformatf("latency: beat (%s) where the window register loaded (%s)",
+                                   row_text(beat_row), row_text(loaded_row)));
+                if (latency_beats[latency_stream][component] == 0 || latency < latency_low[latency_stream][component])
+                    latency_low[latency_stream][component] = int'(latency);
+                if (latency_beats[latency_stream][component] == 0 || latency > latency_high[latency_stream][component])
+                    latency_high[latency_stream][component] = int'(latency);
+                latency_beats[latency_stream][component]++;
+                if (latency != LATENCY_CYCLES) begin
+                    latency_misses++;
+                    fail($sformatf("latency: beat (%s) left %0d cycles after its window register load, specified %0d",
+                                   row_text(beat_row), latency, LATENCY_CYCLES));
+                end
+            end
+        end
+
+        // Rows in flight are discarded when the east link goes down
+        if (!pix_out_active) begin
+            link_down_cycle = cycle;
+            rows_discarded += load_rows.size();
+            load_cycles.delete();
+            load_rows.delete();
+        end
+    end
+`endif
+
+    // Latency of every beat since clear_latency, or -1 where beats differ
+    function automatic int measured_latency();
+        int value;
+        value = -1;
+        for (int s = 0; s < 4; s++)
+            for (int c = 0; c < 3; c++)
+                if (latency_beats[s][c] > 0) begin
+                    if (latency_low[s][c] != latency_high[s][c] || value >= 0 && latency_low[s][c] != value)
+                        return -1;
+                    value = latency_low[s][c];
+                end
+        return value;
+    endfunction
+
+    // Stream index of the loaded case: SAO, CDEF, ALF, ALF with SAO ahead
+    function automatic int case_stream();
+        logic [31:0] control;
+        control = 32'h0;
+        foreach (case_regs[i])
+            if (case_regs[i][43:32] == REG_CONTROL)
+                control = case_regs[i][31:0];
+        if (control[1:0] == 2'd2 && control[2])
+            return 3;
+        return control[1:0] == 2'd3 ? 0 : int'(control[1:0]);
+    endfunction
+
+    // ========================================================================
     // Compute reset checks at the ports
     // ========================================================================
 
@@ -713,6 +857,7 @@ module magway_ilf_tb;
         ctu_gap                = 0;
         west_run               = 1;
         ctu_run                = 1;
+        latency_stream         = case_stream();
         activity_cycle         = cycle;
     endtask
 
@@ -908,7 +1053,8 @@ module magway_ilf_tb;
     // ========================================================================
 
     // With credits withheld and the picture stopped in front of beat
-    // target, one credit is granted and its beat timed
+    // target, one credit is granted and its beat timed. The latency proof
+    // also times the load of its row.
     task automatic time_one_credit_step(input int target, input string label, output int latency);
         int need;
         int beats_before;
@@ -943,41 +1089,54 @@ module magway_ilf_tb;
                 finish_run();
             end
         end
+        clk_cycles(2);
         latency = int'(u_receiver.beat_cycle - u_receiver.credit_cycle);
-        $display("%s: beat %0d (%0s) on pix_out_valid %0d cycles after its credit",
-                 label, target, received_words[target][101:100] == 0 ? "luma" : "chroma", latency);
+        if (WINDOW_TAP) begin
+            $display("%s: beat %0d loaded into the window register %0d cycles after its credit, on pix_out_data %0d cycles later",
+                     label, target, last_load_cycle - u_receiver.credit_cycle, last_exit_cycle - last_load_cycle);
+            if (last_load_cycle - u_receiver.credit_cycle != CREDIT_TO_LOAD)
+                fail($sformatf("%s: the credit loaded its row %0d cycles later, specified %0d",
+                               label, last_load_cycle - u_receiver.credit_cycle, CREDIT_TO_LOAD));
+        end else begin
+            $display("%s: beat %0d on pix_out_valid %0d cycles after its credit", label, target, latency);
+        end
     endtask
 
-    function automatic int first_chroma_beat();
+    function automatic int first_beat_of(input logic [1:0] component);
         for (int i = 0; i < expect_count; i++)
-            if (expect_words[i][101:100] != 0)
+            if (expect_words[i][101:100] == component)
                 return i;
         return -1;
     endfunction
 
-    // Times a luma row and the first chroma row of the loaded case
-    task automatic latency_picture(output int luma, output int chroma);
-        int chroma_beat;
+    // Times the credit of a luma row and of the first Cb and Cr rows of the
+    // loaded case, each granted alone
+    task automatic latency_picture(output int credit_to_beat [3]);
+        int     beats [3];
+        string  names [3];
 
-        chroma_beat = first_chroma_beat();
-        if (chroma_beat < 0) begin
-            fail($sformatf("%s has no chroma beat", case_name));
+        names = '{"Y", "Cb", "Cr"};
+        beats[1] = first_beat_of(2'd1);
+        beats[2] = first_beat_of(2'd2);
+        if (beats[1] < 0 || beats[2] < 0) begin
+            fail($sformatf("%s has no Cb or no Cr beat", case_name));
             finish_run();
         end
         @(negedge clk);
         u_receiver.withhold      = 1;
         u_receiver.manual_grants = 0;
         start_picture();
-        wait_quiet(150, {case_name, " latency"});
-        if (expect_words[expect_index][101:100] != 0 || expect_index + 1 >= chroma_beat) begin
-            fail($sformatf("%s: the block stopped at beat %0d, not inside the first luma band", case_name, expect_index));
+        wait_quiet(150, {case_name, " held for credits"});
+        beats[0] = expect_index;
+        if (expect_words[beats[0]][101:100] != 0 || beats[0] + 1 >= beats[1]) begin
+            fail($sformatf("%s: the block stopped at beat %0d, not inside the first luma band", case_name, beats[0]));
             finish_run();
         end
-        time_one_credit(expect_index, {case_name, " luma"}, luma);
-        time_one_credit(chroma_beat, {case_name, " chroma"}, chroma);
+        for (int c = 0; c < 3; c++)
+            time_one_credit(beats[c], {case_name, " ", names[c], " credit"}, credit_to_beat[c]);
         @(negedge clk);
         u_receiver.withhold = 0;
-        wait_picture(case_name);
+        wait_picture({case_name, " with credits granted one at a time"});
     endtask
 
     // ========================================================================
@@ -1226,24 +1385,94 @@ module magway_ilf_tb;
             fail("alf_sao: the reference sample is not 152");
     endtask
 
+    // Each stream runs at full rate, with credits trickling in, with credits
+    // granted one at a time, through a compute reset mid-picture and after
+    // one between pictures. The latency proof times every beat as well.
     task automatic test_latency();
-        int luma [3];
-        int chroma [3];
-        string names [3];
+        string  names [4];
+        string  streams [4];
+        string  components [3];
+        int     credit_to_beat [3];
+        int     port_low;
+        int     port_high;
+        bit     complete;
+        int     latency;
 
-        names = '{"sao_small", "cdef_small", "alf_small"};
-        for (int i = 0; i < 3; i++) begin
-            configure(names[i]);
-            latency_picture(luma[i], chroma[i]);
+        names      = '{"sao_small", "cdef_small", "alf_small", "alf_sao"};
+        streams    = '{"SAO", "CDEF", "ALF", "ALF with SAO ahead"};
+        components = '{"Y", "Cb", "Cr"};
+        port_low   = -1;
+        port_high  = -1;
+        clear_latency();
+        foreach (names[i]) begin
+            play(names[i], 1, {names[i], " at full rate"});
+
+            // credits trickling in
+            set_drain(DRAIN_RANDOM);
+            u_receiver.drain_percent = 20;
+            start_picture();
+            wait_picture({names[i], " with credits trickling in"});
+            set_drain(DRAIN_AT_ONCE);
+
+            // one credit at a time
+            latency_picture(credit_to_beat);
+            foreach (credit_to_beat[c]) begin
+                if (credit_to_beat[c] != CREDIT_TO_LOAD + LATENCY_CYCLES)
+                    fail($sformatf("%s: a %s credit gave its beat %0d cycles later, specified %0d",
+                                   names[i], components[c], credit_to_beat[c], CREDIT_TO_LOAD + LATENCY_CYCLES));
+                if (port_low < 0 || credit_to_beat[c] < port_low)
+                    port_low = credit_to_beat[c];
+                if (credit_to_beat[c] > port_high)
+                    port_high = credit_to_beat[c];
+            end
+
+            // compute reset mid-picture
+            start_picture();
+            wait_beats(expect_count / 2, {names[i], " before a compute reset"});
+            assert_compute_reset(0.6);
+            clk_cycles(12);
+            release_compute_reset(0.2);
+            wait_picture({names[i], " after a compute reset mid-picture"});
+
+            // compute reset between pictures
+            wait_idle({names[i], " before a compute reset between pictures"});
+            assert_compute_reset(0.4);
+            clk_cycles(12);
+            release_compute_reset(0.4);
+            play(names[i], 0, {names[i], " after a compute reset between pictures"});
+            if (WINDOW_TAP && load_rows.size() != 0)
+                fail($sformatf("%s: %0d rows loaded into the window register never left", names[i], load_rows.size()));
         end
-        for (int i = 0; i < 3; i++)
-            if (luma[i] != 11 || chroma[i] != 11)
-                fail($sformatf("%s: credit to beat %0d cycles (luma) and %0d (chroma), specified 11",
-                               names[i], luma[i], chroma[i]));
-        if (luma[0] == luma[1] && luma[1] == luma[2] && chroma[0] == luma[0] && chroma[1] == luma[0] && chroma[2] == luma[0])
-            $display("FIGURE latency_cycles %0d", luma[0] - 3);
-        else
-            fail("latency differs between formats or components");
+
+        // Port figure: credit to beat less the specified credit to load. The
+        // latency proof shows that split beat by beat.
+        if (!WINDOW_TAP) begin
+            $display("latency: %0d to %0d cycles from a credit to its beat on pix_out_valid, all streams and components",
+                     port_low, port_high);
+            if (port_low == port_high)
+                $display("FIGURE latency_cycles %0d", port_low - CREDIT_TO_LOAD);
+            else
+                fail("latency: credit to beat differs between formats or components");
+            return;
+        end
+
+        complete = 1;
+        for (int s = 0; s < 4; s++)
+            for (int c = 0; c < 3; c++) begin
+                if (latency_beats[s][c] == 0) begin
+                    complete = 0;
+                    fail($sformatf("latency: no %s beat of the %s stream was timed", components[c], streams[s]));
+                end
+                $display("latency %s, %s: %0d beats, %0d to %0d cycles from the window register load to pix_out_data",
+                         streams[s], components[c], latency_beats[s][c], latency_low[s][c], latency_high[s][c]);
+            end
+        $display("latency: %0d rows discarded while the east link was down", rows_discarded);
+        latency = measured_latency();
+        if (latency >= 0)
+            $display("FIGURE latency_cycles %0d", latency);
+        if (!complete || latency != LATENCY_CYCLES || latency_misses != 0)
+            fail($sformatf("latency: %0d beats differ from the specified %0d cycles, or formats and components differ",
+                           latency_misses, LATENCY_CYCLES));
     endtask
 
     // Full-rate workload with a 16-entry receiver that returns each credit
@@ -1252,6 +1481,7 @@ module magway_ilf_tb;
         int    latency;
         real   gsps;
 
+        clear_latency();
         configure("workload");
         @(negedge clk);
         u_receiver.withhold      = 1;
@@ -1264,13 +1494,23 @@ module magway_ilf_tb;
         statistics_samples  = 0;
         u_receiver.withhold = 0;
         wait_picture("workload");
-        if (latency != 11)
-            fail($sformatf("workload: credit to beat %0d cycles, specified 11", latency));
+        if (latency != CREDIT_TO_LOAD + LATENCY_CYCLES)
+            fail($sformatf("workload: credit to beat %0d cycles, specified %0d", latency, CREDIT_TO_LOAD + LATENCY_CYCLES));
         gsps = statistics_samples / (picture_cycles() * period_ns);
         $display("workload: %0d samples in %0d cycles from beat %0d to the last",
                  statistics_samples, picture_cycles(), statistics_from);
         $display("FIGURE throughput_gsps %.3f", gsps);
-        $display("FIGURE latency_cycles %0d", latency - 3);
+
+        // Port figure as in test_latency, or the latency proof's measurement
+        if (!WINDOW_TAP) begin
+            $display("FIGURE latency_cycles %0d", latency - CREDIT_TO_LOAD);
+        end else begin
+            latency = measured_latency();
+            if (latency >= 0)
+                $display("FIGURE latency_cycles %0d", latency);
+            else
+                fail("workload: the latency differs between beats");
+        end
         statistics_from = 0;
     endtask
 
