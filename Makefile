@@ -104,6 +104,7 @@ eco: finish
 	  cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_routed.odb && \
 	  cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_routed.sdc && \
 	  $(ORFS_ECO) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(STAGE)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	    TRACK_CHECK=$(ROOT)/scripts/check_routed_tracks.py \
 	    ECO_REPAIR=$(ECO_REPAIR) $(if $(ECO_EDIT),ECO_EDIT_TCL=$(abspath $(ECO_EDIT))) && \
 	  $(ORFS_ECO) do-6_report do-gds; \
 	fi
@@ -202,6 +203,9 @@ ci-signoff:
 	signoff run signoff/magway_ilf.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci: ci-signoff
+	$(MAKE) --no-print-directory latency-proof
+	python3 scripts/check_routed_tracks.py tests/cases/routed_tracks/via_layer.def
+	! python3 scripts/check_routed_tracks.py tests/cases/routed_tracks/m7_jog.def > /dev/null
 	$(MAKE) --no-print-directory ci-flow BUILD=build/ci $(CI_PLACE)
 
 # ----------------------------------------------------------------------------

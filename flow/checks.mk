@@ -7,11 +7,18 @@
 CHECKS     ?= build/checks
 SCAN_DB    ?= $(WORK)/final.odb
 VT_DB      ?= $(WORK)/final.odb
-CLOCK_DB   ?= $(RESULTS)/4_cts.odb
-CLOCK_SPEF ?=
+# Skew counts on the final database with its extracted parasitics
+CLOCK_DB   ?= $(WORK)/final.odb
+CLOCK_SPEF ?= $(WORK)/views/magway_ilf.slow.spef
+STAGE_DB   ?= $(WORK)/final.odb
+STAGE_SPEF ?= $(WORK)/views/magway_ilf.slow.spef
+STAGE_DOC  ?= doc/stage_slack.rst
+STAGE_RUN  ?=
+STAGE_RTL  ?= $(shell git log -1 --format=%h -- rtl)
+STAGE_FLOW ?= $(shell git log -1 --format=%h -- flow/*.tcl flow/config.mk constraints)
 CHECK_TCL   = FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads 2
 
-.PHONY: check-scan check-x check-vt check-clock
+.PHONY: check-scan check-x check-vt check-clock stage-slack
 
 check-scan:
 	@mkdir -p $(CHECKS)
@@ -32,3 +39,58 @@ check-clock:
 	CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CLOCK_SPEF) FUNC_SDC=constraints/magway_ilf.func.sdc \
 	  $(CHECK_TCL) scripts/check_clock_tree.tcl \
 	  2>&1 | tee $(CHECKS)/clock_tree.log
+
+# The top's reserved M7 tracks at 0.144 um plus multiples of 0.192 um from
+# its origin, as in the block. A top level that places them elsewhere gives
+# its own origin and instance x on the command line.
+LEF_VIEW         ?= $(WORK)/views/magway_ilf.lef
+TOP_TRACK_ORIGIN ?= 0.144
+TOP_TRACK_PITCH  ?= 0.192
+INSTANCE_X       ?= 0
+INSTANCE_STEP    ?= 0.192
+INSTANCE_ORIENT  ?= N,FS
+
+.PHONY: check-lef-placement
+
+check-lef-placement:
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_lef_placement.py $(LEF_VIEW) --origin $(TOP_TRACK_ORIGIN) --pitch $(TOP_TRACK_PITCH) \
+	  --step $(INSTANCE_STEP) --x-offset $(INSTANCE_X) --orient $(INSTANCE_ORIENT) \
+	  2>&1 | tee $(CHECKS)/lef_placement.log
+
+# Stage slack page from a routed database. STAGE_RUN names the run that
+# built it, and the page is not written without it.
+stage-slack:
+	@mkdir -p $(CHECKS)
+	CHECK_DB=$(STAGE_DB) CHECK_SPEF=$(STAGE_SPEF) CHECK_DOC=$(STAGE_DOC) CHECK_RUN=$(STAGE_RUN) \
+	  CHECK_RTL=$(STAGE_RTL) CHECK_FLOW=$(STAGE_FLOW) FUNC_SDC=constraints/magway_ilf.func.sdc \
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads 4 scripts/stage_slack.tcl \
+	  2>&1 | tee $(CHECKS)/stage_slack.log
+
+# Latency proof. Unlike the checks above it builds its own bench, with a
+# tap bound into the window unit, which the sign-off bench may not have.
+# LATENCY_DEFINES=+define+LATENCY_PROBE_LATE delays the beats that the
+# monitor sees by one cycle and must fail.
+LATENCY_DIR     ?= build/latency-proof
+LATENCY_TESTS   ?= latency alf_sao
+LATENCY_DEFINES ?=
+LATENCY_FILES    = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(*d["files"], *d["bench"]["files"])')
+LATENCY_MODELS   = tb/fakeram7_256x256.sv tb/fakeram_256x128.sv tb/ICGx1_ASAP7_75t_R.sv
+LATENCY_TAP      = tb/magway_latency_pkg.sv tb/magway_latency_tap.sv
+
+.PHONY: latency-proof
+
+latency-proof:
+	@mkdir -p $(LATENCY_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -j 2 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --Mdir $(LATENCY_DIR)/obj --top-module magway_ilf_tb -o bench +define+LATENCY_PROOF $(LATENCY_DEFINES) \
+	  $(LATENCY_MODELS) $(LATENCY_TAP) $(LATENCY_FILES) > $(LATENCY_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(LATENCY_DIR)/build.log; exit 1; }
+	@for test in $(LATENCY_TESTS); do \
+	  $(LATENCY_DIR)/obj/bench +verilator+seed+1 +test=$$test +period_ns=0.943 > $(LATENCY_DIR)/$$test.log 2>&1; \
+	  status=$$?; \
+	  grep -E "^(ERROR|latency|FIGURE|BENCH)" $(LATENCY_DIR)/$$test.log | tail -n 16; \
+	  grep -v "^- " $(LATENCY_DIR)/$$test.log | tail -n 1 | grep -qx "BENCH PASS" && [ $$status -eq 0 ] \
+	    || { echo "latency-proof: FAIL, +test=$$test"; exit 1; }; \
+	done; echo "latency-proof: PASS, $(LATENCY_TESTS)"

@@ -2,7 +2,7 @@
 # check_clock_tree.tcl    Clock tree latency, skew and SRAM clock offsets
 # ============================================================================
 
-# Usage: CHECK_DB=4_cts.odb [CHECK_SPEF=final.spef] FUNC_SDC=constraints/magway_ilf.func.sdc \
+# Usage: CHECK_DB=final.odb [CHECK_SPEF=NAME.slow.spef, with NAME.fast.spef beside it] FUNC_SDC=constraints/magway_ilf.func.sdc \
 #          openroad -no_init -exit check_clock_tree.tcl
 
 if {![file exists $::env(CHECK_DB)]} {
@@ -82,8 +82,15 @@ foreach {corner tag} {slow SS fast FF} {
 # Extracted parasitics where a SPEF is given, else an estimate from placement
 # at the platform's wire RC
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  read_spef $::env(CHECK_SPEF)
-  puts "parasitics from $::env(CHECK_SPEF)"
+  foreach corner {slow fast} {
+    set spef [string map [list .slow. .$corner.] $::env(CHECK_SPEF)]
+    if {![file exists $spef]} {
+      puts "check_clock_tree: FAIL, $spef does not exist"
+      exit 1
+    }
+    read_spef -corner $corner $spef
+    puts "parasitics at $corner from $spef"
+  }
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
@@ -118,6 +125,39 @@ foreach clock {clk hclk} {
       lappend failures "$clock reaches a register at $corner with no latency"
     }
   }
+}
+
+# ----------------------------------------------------------------------------
+# Skew budget of the functional registers
+# ----------------------------------------------------------------------------
+
+# The registers behind the flow's port clock buffers are placed near the
+# mean on purpose and are reported apart, as are the SRAM clock pins below
+set skew_limit [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 75.0}]
+lassign [::clock_arrival::measure clk] name pins means
+set functional {}
+set port {}
+dict for {pin corners} $pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} { set driver [[$other getInst] getName] }
+  }
+  set time [expr {[dict get $corners slow] * 1e12}]
+  if {[string match port_clock_buf_* $driver]} { lappend port $time } else { lappend functional $time }
+}
+set low [tcl::mathfunc::min {*}$functional]
+set high [tcl::mathfunc::max {*}$functional]
+puts ""
+puts [format "clk functional registers at slow: %d, %.1f to %.1f ps, skew %.1f ps (budget %.1f ps)" \
+  [llength $functional] $low $high [expr {$high - $low}] $skew_limit]
+if {[llength $port]} {
+  puts [format "clk port registers at slow: %d, %.1f to %.1f ps" [llength $port] \
+    [tcl::mathfunc::min {*}$port] [tcl::mathfunc::max {*}$port]]
+}
+if {$high - $low > $skew_limit} {
+  lappend failures [format "clk skew among functional registers %.1f ps at slow, over the %.1f ps budget" \
+    [expr {$high - $low}] $skew_limit]
 }
 
 # ----------------------------------------------------------------------------
