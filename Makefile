@@ -104,7 +104,6 @@ eco: finish
 	  cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_routed.odb && \
 	  cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_routed.sdc && \
 	  $(ORFS_ECO) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(STAGE)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	    TRACK_CHECK=$(ROOT)/scripts/check_routed_tracks.py \
 	    ECO_REPAIR=$(ECO_REPAIR) $(if $(ECO_EDIT),ECO_EDIT_TCL=$(abspath $(ECO_EDIT))) && \
 	  $(ORFS_ECO) do-6_report do-gds; \
 	fi

@@ -10,10 +10,12 @@ The decoder top instantiates Magway-ILF twice, once for each filter slice.
 Both instances use the same GDS, LEF, Liberty, netlist, SPEF and SDC views.
 This document gives what the top level must provide and what it can rely on.
 
-The views and the measured figures below come from run 015
-(``runs/015-rebuild.rst``), built from the RTL of commit ``5dd269e`` with the
-flow of commit ``b4c923c``. That run ended sign-off open on small setup, hold
-and slew misses, so the block is not yet signed off, and its figures will be
+The views and the clock figures below come from run 017
+(``runs/017-eco-round.rst``), which is run 015's routed block (RTL of commit
+``5dd269e``, flow of commit ``b4c923c``) after two rounds of the ECO stage.
+Pins, chains and supplies are those of run 015, which the ECO rounds did
+not change, and the IR drop of run 017's sign-off equals run 015's. The
+block is not yet signed off (``signoff/pending``), and these figures will be
 replaced by those of the signed-off run.
 
 1 Picture Delivery
@@ -119,9 +121,9 @@ instance's origin, and no y puts both layers on the default tracks.
 ``make check-lef-placement`` reads the LEF view and checks both orientations
 at the first two points of the grid. The make variables
 ``TOP_TRACK_ORIGIN``, ``TOP_TRACK_PITCH``, ``INSTANCE_X``, ``INSTANCE_STEP``
-and ``INSTANCE_ORIENT`` describe another top level. On the LEF of run 015 the
+and ``INSTANCE_ORIENT`` describe another top level. On the LEF of run 017 the
 check passes, with 1,647 reserved tracks on top tracks in each orientation
-and none of the block's 23,702 M7 shapes within spacing of a top track. It
+and none of the block's 23,732 M7 shapes within spacing of a top track. It
 fails with ``INSTANCE_X=0.064``, one M7 track off the grid.
 
 3.4 Routing over the Block
@@ -134,9 +136,8 @@ and the gaps between them on M1 to M9 are not free for the top. The top
 therefore places routing blockages over each instance on M1 to M8, on M9
 beside the pin straps, and on M7 between the reserved tracks.
 
-The routed database of run 015 still has an open item against the reserved
-tracks in the project's routed-DEF check (``own:reserved_m7`` in
-``signoff/pending``), which must be closed before the GDS is merged.
+The routed DEF of run 017 has no M7 shape on a reserved track
+(``make check-routed``).
 
 4 Clocks
 ========
@@ -151,40 +152,39 @@ each clock pin as a sink whose insertion delay is the mean below, at each
 corner.
 
 The figures were measured by ``make check-clock`` on the routed database of
-run 015 (``final.odb``) with its extracted parasitics
-(``views/magway_ilf.slow.spef``). The two SPEF views of run 015 differ only
-in their date line, so the FF figures rest on the same parasitics as the SS
-figures.
+run 017 (``final.odb``) with its extracted parasitics, one SPEF view a
+corner (``views/magway_ilf.slow.spef`` and ``magway_ilf.fast.spef``). The
+two views rest on one set of extraction rules.
 
-.. table:: Clock insertion delay at the registers (run 015, routed, extracted)
+.. table:: Clock insertion delay at the registers (run 017, routed, extracted)
 
    ========  ======  ========  =========  ========  =========  =========
    Clock     Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Registers
    ========  ======  ========  =========  ========  =========  =========
-   ``clk``   SS      354.7     390.4      436.9     82.2       21,001
-   ``clk``   FF      213.3     241.2      279.5     66.1       21,001
-   ``hclk``  SS      122.4     125.0      133.9     11.5       210
-   ``hclk``  FF      71.0      72.9       80.2      9.2        210
+   ``clk``   SS      355.4     391.0      437.3     81.9       21,001
+   ``clk``   FF      220.5     252.5      287.9     67.4       21,001
+   ``hclk``  SS      122.6     125.2      134.0     11.4       210
+   ``hclk``  FF      73.7      75.9       83.1      9.3        210
    ========  ======  ========  =========  ========  =========  =========
 
 The clock pins of the six SRAMs are scheduled ahead of the registers around
 them, so that the SRAM inputs get their hold time. Their lead on the ``clk``
 register mean, from the same run and check, is given below.
 
-.. table:: SRAM clock lead on the ``clk`` register mean (run 015, routed, extracted)
+.. table:: SRAM clock lead on the ``clk`` register mean (run 017, routed, extracted)
 
    =======================  =======  =======
    SRAM                     SS (ps)  FF (ps)
    =======================  =======  =======
-   ``u_coef.u_sram``        58.7     31.1
-   ``u_lb_chroma0.u_sram``  65.0     37.6
-   ``u_lb_chroma1.u_sram``  115.5    62.1
-   ``u_lb_luma0.u_sram``    104.4    48.5
-   ``u_lb_luma1.u_sram``    82.3     46.5
-   ``u_lb_luma2.u_sram``    126.8    70.5
+   ``u_coef.u_sram``        59.0     36.1
+   ``u_lb_chroma0.u_sram``  65.3     42.6
+   ``u_lb_chroma1.u_sram``  114.4    68.6
+   ``u_lb_luma0.u_sram``    105.2    55.5
+   ``u_lb_luma1.u_sram``    82.6     52.3
+   ``u_lb_luma2.u_sram``    127.4    77.1
    =======================  =======  =======
 
-The Liberty views of run 015 also carry clock-tree-path arcs on both clock
+The Liberty views of run 017 also carry clock-tree-path arcs on both clock
 pins, written by the timing-model generator. They do not agree with the
 table above (``clk`` at SS from 125.9 ps on the minimum rising arc to 333.2
 ps on the maximum falling arc). A top-level tree that balances on those arcs

@@ -10,8 +10,17 @@ Release 1.0 hands the Magway-ILF block to chip integration for both filter
 slices. It holds the RTL of commit ``5dd269e`` (frozen) and the layout of
 run 015, which was built with the flow of commit ``b4c923c``. The block is
 not signed off. Its last full sign-off run ended SIGNOFF OPEN on a few
-picoseconds of setup and hold slack, on slew at up to 70 pins a corner and on
-wire jogs across the reserved M7 tracks, as section 3 gives.
+picoseconds of setup and hold slack and on slew at up to 70 pins a corner,
+as section 3 gives. The wire jogs across the reserved M7 tracks that it also
+listed were M6 wires misread by the project's track check, which has been
+corrected.
+
+Run 017 took run 015's block through two rounds of the ECO stage and met
+setup and hold at every corner, but the stage extracted the block before
+saving it, which re-encodes the routed wires, and sign-off's routing, drc
+and lvs checks fail on the result (``runs/017-eco-round.rst``). The release
+layout therefore stays that of run 015 until a block is rebuilt with the
+current flow.
 
 1 Contents
 ==========
@@ -112,8 +121,9 @@ measured it.
 
 The IR drop and power rest on the SRAMs' typical-only models and are
 estimates. Of the project's own checks on the routed block, the scan shift,
-four-state reset, threshold-voltage and clock checks pass, and the routed
-track check fails on the M7 jogs of section 3.
+four-state reset, threshold-voltage and routed track checks pass. The clock
+check, read on the extracted layout since run 017, fails its 75 ps skew
+budget at 82.2 ps.
 
 3 Open Items
 ============
@@ -134,14 +144,14 @@ Each miss below stands in ``signoff/pending`` with its figure.
                          modes. At TT one of them misses by 1.9 ps
    Slew over 0.32 ns     37 pins at SS (worst 0.330 ns), 11 at TT and 70 at     electrical
                          FF (worst 0.340 ns), in both modes
-   Reserved M7 tracks    50 M7 wire shapes of 12 nets cross reserved tracks     ``make
-                         as wrong-way jogs in the routed DEF. The LEF shows     check-routed``
-                         the tracks open
+   Clock skew            82.2 ps among the clk registers at SS on the            ``make
+                         extracted layout, against 75 ps                        check-clock``
    ====================  =====================================================  ==============
 
 The setup, hold and slew misses lie in nets that sizing and buffering on the
-routed database can repair. The reserved tracks need the router kept off
-them, because the LEF check does not see jogs that the DEF check finds.
+routed database can repair, which run 017 did for setup and hold. The skew
+calls for the clock-gate balancing of the current flow
+(``runs/018-clock-tree.rst``) and a rebuild.
 
 4 Known Test Weaknesses
 =======================

@@ -34,3 +34,30 @@ if {[info commands ::flow_detailed_placement] eq ""} {
     uplevel 1 [list ::flow_detailed_placement {*}$args]
   }
 }
+
+# Each clock gate stands at the centre of its registers, so that the tree
+# below it starts where its sinks are (run 015: the line buffer's store
+# gate stood 44 um from its 768 registers' centre, and their arrivals
+# spread over 67 ps)
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set sx 0
+  set sy 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    incr count
+  }
+  if {!$count} continue
+  $inst setLocation [expr {round($sx / double($count))}] [expr {round($sy / double($count))}]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+detailed_placement
+utl::info FLW 969 "$moved clock gates placed at the centre of their registers"

@@ -118,6 +118,9 @@ dict for {name net_name} $::flow_sram_clocks {
   utl::info FLW 974 [format "%s clock %.1f ps against the registers' mean (fast)" $name [expr {$arrival - $mean}]]
 }
 
+source [file join $::env(FLOW_DIR) clock_balance.tcl]
+estimate_parasitics -placement
+
 # Free registers against gated ones, after the SRAM feeds: a wire hung on a
 # net of the tree shows as a gap between the two groups' mean arrivals
 proc walk_clock_sinks {net tag} {
@@ -273,6 +276,24 @@ foreach sdc $::env(FLOW_SDC_FILES) {
   read_sdc $sdc
 }
 flow_check_constraints "cts"
+
+# Flow margins beyond the constraints, carried to global routing in the
+# saved SDC. The scan-in ports reach the first register of each chain
+# through a buffer or two, and the extracted layout of run 015 put those
+# hold paths up to 14 ps short of the flow's estimate (-4.1 ps at FF after
+# a 10 ps margin), so the chain heads carry 20 ps more hold uncertainty.
+set chain_heads {}
+foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
+  if {[catch {$pin instance} inst] || $inst eq "NULL"} continue
+  lappend chain_heads [get_pins [sta::get_full_name $inst]/CLK]
+}
+set_clock_uncertainty -hold 30 $chain_heads
+utl::info FLW 968 "[llength $chain_heads] chain-head registers with 30 ps of hold uncertainty"
+
+# A select net of 152 loads behind one buffer met the slew limit at global
+# route and broke it by 6 ps once extracted (run 015), so no net is left
+# with more than 64 loads for design repair at global route
+set_max_fanout 64 [current_design]
 
 utl::info FLW 973 [format "Mean clk arrival at the registers: %.1f ps (slow), %.1f ps (fast)" \
   [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]

@@ -90,10 +90,14 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_checks.tcl
 
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Gated and free branches are balanced level by level. Their spread at FF
-# stays near 100 ps all the same; the scan chains are stitched again along
-# the tree (clock_repair.tcl), so that hold repair pays for functional
-# paths only
+# Gated and free branches are balanced level by level, and each gate's
+# branch is then moved onto the registers' mean (clock_balance.tcl): on run
+# 015's placement the registers' arrivals then spread over 58 ps at SS
+# apart from 23 line-buffer access flops beside the SRAMs, against 95 ps
+# for the builder's tree alone (run 018). Clusters of at most 30 um in the
+# builder gave a wider spread (68 ps) and were left out. The scan chains
+# are stitched again along the tree (clock_repair.tcl), so that hold repair
+# pays for functional paths only.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels
 # Run 014 routed with three hold misses of 1.8 ps at FF, all scan inputs,
 # from a margin of 10 ps. A margin of 15 ps took hold repair after the tree
@@ -141,5 +145,6 @@ $(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pdn_stack
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(STAMP_DIR)/placement.mk $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_chains.tcl
 $(FLOW_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/place_checks.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: $(STAMP_DIR)/clock_tree.mk $(FLOW_DIR)/clock.tcl $(FLOW_DIR)/clock_repair.tcl \
+    $(FLOW_DIR)/clock_balance.tcl \
     $(FLOW_DIR)/scan_chains.tcl $(FLOW_DIR)/scan_restitch.tcl
 $(FLOW_RESULTS)/5_1_grt.odb: $(STAMP_DIR)/routing.mk $(FLOW_DIR)/route_layers.tcl

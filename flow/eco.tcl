@@ -33,10 +33,22 @@ utl::info FLW 984 "ECO: $renamed nets named after ports they do not reach rename
 # Parasitics from the routed wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_wns -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
+# One extraction read into each corner: extracted once in a session of two
+# corners, the fast corner kept no parasitics and read hold 50 ps short of
+# sign-off's on the scan-in ports
+proc extract_both_corners {} {
+  set spef $::env(RESULTS_DIR)/6_0_extracted.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+  report_wns -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+}
+extract_both_corners
 
 # ----------------------------------------------------------------------------
 # Edit and repair
@@ -56,11 +68,22 @@ foreach inst [$block getInsts] {
 if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
   source $::env(ECO_EDIT_TCL)
 }
+
 # ECO_REPAIR=0 keeps the netlist as routed, for a sign-off run ahead of
-# the repair round
+# the repair round. The extracted wires break slew limits that estimates
+# kept (run 015: 37 pins at SS, on two long scan steps and one select net
+# of 152 loads), so design repair runs first, with a small margin since
+# the parasitics are now the layout's own. Routing the whole block again
+# moved setup by up to 6.7 ps (run 017: +2.8 ps repaired, -3.9 ps routed),
+# so setup is repaired with a 10 ps margin.
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
+  repair_design -slew_margin 5 -cap_margin 5 -verbose
+  set ::env(SETUP_SLACK_MARGIN) 10
   repair_timing_helper
 }
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
 
 # Only new and resized cells move: the others are locked while they are
 # legalized around, and placed again afterwards
@@ -95,36 +118,49 @@ foreach inst [$block getInsts] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
 }
-set rerouted [dict size $touched]
-utl::info FLW 981 "ECO: $rerouted nets reach a new, moved or resized cell"
-
-# The global grid of a routed block reads as congested; the nets above get
-# new guides
-global_route -end_incremental -allow_congestion
+utl::info FLW 981 "ECO: [dict size $touched] nets reach a new, moved or resized cell"
 
 # ----------------------------------------------------------------------------
 # Route, fill and save
 # ----------------------------------------------------------------------------
 
-# The detailed router, given a database with routed wires and fresh guides,
-# took up every net again on top of the old wires (269,192 markers at 30% on
-# a test block, run 007). Once any net has changed, every signal net is
-# therefore routed again from its guides; with no change the wiring stands.
+# The detailed router, given the routed wires of the unchanged nets and
+# fresh guides, flagged 1,750,838 markers by 30% of its first pass (run
+# 017), as it did in run 007. Once any net has changed, every signal net is
+# therefore routed again from its guides, unless ECO_INCREMENTAL=1 keeps
+# the unchanged wiring; with no change the wiring stands.
+set rerouted [dict size $touched]
 set added [expr {[llength [$block getInsts]] - $before}]
+utl::info FLW 980 "ECO: $added instances added"
+
+# Extraction re-encodes every routed wire as one path through its vias,
+# which leaves minimum-area and corner-spacing faults in the wires and
+# wrong via enclosures in the GDS stream (run 017: 32,796 M2 minimum-area
+# faults in sign-off's rule check, 48,970 V1 enclosure markers in its
+# deck, 20 wires missing from the GDS). The database is therefore saved
+# from the router's own wiring, or taken over unchanged, before the
+# closing extraction.
 if {$rerouted == 0 && $added == 0} {
-  utl::info FLW 983 "ECO: no net changed, the routed wiring stands"
+  utl::info FLW 983 "ECO: no net changed, the routed database stands"
+  file copy -force $::env(RESULTS_DIR)/6_0_routed.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/6_0_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 } else {
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  global_route -end_incremental -allow_congestion
+  orfs_write_db $::env(RESULTS_DIR)/6_0_repaired.odb
+  if {![info exists ::env(ECO_INCREMENTAL)] || !$::env(ECO_INCREMENTAL)} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
   }
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
-utl::info FLW 980 "ECO: $added instances added"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+  extract_both_corners
+}

@@ -26,7 +26,7 @@ if {$::env(GPL_TIMING_DRIVEN)} {
   report_tns -digits 1
   repair_timing_helper -setup
   detailed_placement
-  utl::info FLW 961 "Placement violations after setup repair [check_placement -verbose]."
+  utl::info FLW 962 "Placement violations after setup repair [check_placement -verbose]."
   estimate_parasitics -placement
 }
 

@@ -172,23 +172,42 @@ set ::scan_hops 0
 set ::scan_hop_count 0
 
 # Net that takes a step from the launching register to a scan input or
-# port at (x, y): its own output, or a buffer beside it for a long step
+# port at (x, y): its own output, or buffers for a long step. A long step
+# gets a buffer every 60 um along the way, since one buffer beside the
+# launching register drove 230 um of wire in run 015 and broke the slew
+# limit at the scan input once extracted (0.330 ns at SS).
+set ::scan_hop_spacing [expr {60 * [$block getDbUnitsPerMicron]}]
 proc step_source {launch net x y} {
   if {$launch eq ""} { return $net }
   lassign [$launch getLocation] lx ly
-  if {abs($x - $lx) + abs($y - $ly) <= $::scan_hop_length} { return $net }
+  set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+  if {$distance <= $::scan_hop_length} { return $net }
   set block [ord::get_db_block]
-  # Instance and net take different names: a Verilog netlist holds both in
-  # one name space
-  while {[$block findInst scan_hop_$::scan_hops] ne "NULL"} { incr ::scan_hops }
-  set hops $::scan_hops
-  set buffer [odb::dbInst_create $block $::scan_hop_master scan_hop_$hops]
-  $buffer setLocation $lx $ly
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  set source [odb::dbNet_create $block scan_hop_net_$hops]
-  [$buffer findITerm Y] connect $source
-  incr ::scan_hops
+  set stages [expr {max(1, int(ceil($distance / double($::scan_hop_spacing))))}]
+  set source $net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    # Along the x leg, then the y leg
+    set along [expr {$stage * $distance / double($stages)}]
+    set dx [expr {abs($x - $lx)}]
+    if {$along <= $dx} {
+      set bx [expr {$lx + ($x >= $lx ? 1 : -1) * $along}]
+      set by $ly
+    } else {
+      set bx $x
+      set by [expr {$ly + ($y >= $ly ? 1 : -1) * ($along - $dx)}]
+    }
+    # Instance and net take different names: a Verilog netlist holds both
+    # in one name space
+    while {[$block findInst scan_hop_$::scan_hops] ne "NULL"} { incr ::scan_hops }
+    set hops $::scan_hops
+    set buffer [odb::dbInst_create $block $::scan_hop_master scan_hop_$hops]
+    $buffer setLocation [expr {round($bx)}] [expr {round($by)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    set source [odb::dbNet_create $block scan_hop_net_$hops]
+    [$buffer findITerm Y] connect $source
+    incr ::scan_hops
+  }
   incr ::scan_hop_count
   return $source
 }
@@ -247,7 +266,7 @@ if {$moved} {
   utl::error FLW 959 "Stitching changed the drivers of $moved functional pins"
 }
 utl::info FLW 957 "[remove_dead_buffers [lsort -unique $released]] buffers left without loads removed"
-utl::info FLW 958 "$::scan_hop_count steps longer than 20 um leave through a buffer of their own"
+utl::info FLW 958 "$::scan_hop_count steps longer than 20 um leave through $::scan_hops buffers, one every 60 um at most"
 
 # A scan_out port that moved onto a new net leaves its name on the old net,
 # which can still carry the old last register's functional loads. A Verilog

@@ -26,3 +26,8 @@ run,rtl,lanes,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area
 015-rebuild,commit 5dd269e (frozen),3,detailed route (52 min),,,,,0 markers after pass 6,36017 (SRAMs in),,runs/015-rebuild.rst
 015-rebuild,commit 5dd269e (frozen),3,sign-off on the routed block (SS setup; FF hold),-8.3,-50.6,-4.1,,drc passed (141 windows),,134564,runs/015-rebuild.rst
 016-latency-proof,commit 5dd269e (frozen),3,testbench: sign-off design and bench passed; latency proof 8 cycles on every beat,,,,,,,,runs/016-latency-proof.rst
+017-eco-round,commit 5dd269e (frozen),3,ECO round 1 (repair + full reroute),-3.9,-14.0,+6.3,,0 markers after pass 6,,892 cells added (886 hold buffers),runs/017-eco-round.rst
+017-eco-round,commit 5dd269e (frozen),3,ECO round 2 (setup margin 10 ps + full reroute),0.0,0,+7.8,,0 markers after pass 6,,103 cells added (98 hold buffers),runs/017-eco-round.rst
+017-eco-round,commit 5dd269e (frozen),3,sign-off on round 2 (slack met; electrical 10 SS pins; drc and lvs from the GDS stream),met,0,met,,drc failed (GDS stream),,135559,runs/017-eco-round.rst
+018-clock-tree,commit 5dd269e (frozen),3,clock tree + repair (variant E: gate balancing),-2.0,,+9.6,,,,3214 hold buffers,runs/018-clock-tree.rst
+018-clock-tree,commit 5dd269e (frozen),3,clock tree + repair (variant B: 30 um clusters + gate balancing),-0.6,,+9.3,,,,3085 hold buffers,runs/018-clock-tree.rst

@@ -115,6 +115,21 @@ from   = ["u_reset.rst"]
 modes  = ["func"]
 reason = "the compute reset is reported to the register file through a two-flop status synchronizer on hclk"
 
+# With scan_en timed rather than held in mode shift, the capture cycle
+# (scan_en low) has the reset paths of mode func
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset.u_rst_sync.first"]
+modes  = ["shift"]
+reason = "in a capture cycle of mode shift the compute reset enters asynchronously and is released through the same two-flop chain on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset.rst"]
+modes  = ["shift"]
+reason = "in a capture cycle of mode shift the compute reset is reported to the register file through the same two-flop status synchronizer on hclk"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regfile.cfg_request", "u_regfile.coef_request", "u_crossing.cfg_answered",

@@ -6,122 +6,105 @@ sample per lane per cycle, and sends the filtered samples east exactly 8 cycles 
 the window register. It is hardened as one flat ASAP7 block, `magway_ilf`, with six SRAM macros,
 for a compute clock of 943 ps at SS, 0.63 V, 100 C.
 
-![Routed block of run 015: SRAMs at the west end, M5 to M7 wiring shown](doc/images/layout.png)
+![Routed block of run 017: SRAMs at the west end, M5 to M7 wiring shown](doc/images/layout.png)
 
 ## Targets and results
 
-The table gives each target against the latest measured figure and the run that produced it. The
-figures of run 015 come from the RTL of commit `5dd269e` (frozen) and the flow of commit `b4c923c`
-(`runs/015-rebuild.rst`), those of the bench from commit `869eea8`. Figures that rest on the
-SRAMs' typical-only timing views are estimates.
+The table gives each target against the latest measured figure and the run that produced it. Run
+017 is run 015's routed block (RTL of commit `5dd269e`, frozen; flow of commit `b4c923c` to
+detailed routing) after two rounds of the scripted ECO stage, signed off
+in full; its record is `runs/017-eco-round.rst`. Figures that rest on the SRAMs' typical-only
+timing views are estimates. The flow of the current commit differs from run 017's in the clock
+tree, the scan steps, the repair margins and the ECO stage (`runs/018-clock-tree.rst`), and no
+block has yet been built with it.
 
 | Target                               | Specified                 | Measured                                   | Source                         |
 |--------------------------------------|---------------------------|--------------------------------------------|--------------------------------|
-| Compute clock at SS, 0.63 V, 100 C   | 943 ps                    | routed and extracted: setup -8.3 ps at SS (11 of 43,948 endpoints), hold -4.1 ps at FF (8 endpoints, `scan_in[1]` to scan inputs) | run 015 (sign-off slack) |
+| Compute clock at SS, 0.63 V, 100 C   | 943 ps                    | met at every corner in both modes on the routed and extracted block (setup -8.3 ps and hold -4.1 ps in run 015) | run 017 (sign-off slack) |
 | Placed WNS of the trial netlist      | no worse than -47 ps      | -3.5 ps after setup repair at placement (-50.4 ps before) | run 015 |
-| Fabric clock                         | 2.5 ns                    | met on the routed block                    | run 015 (sign-off slack)       |
+| Fabric clock                         | 2.5 ns                    | met on the routed block                    | run 017 (sign-off slack)       |
 | Throughput (workload run)            | at least 3.0 Gsample/s    | 3.163 Gsample/s                            | sign-off bench                 |
-| Latency, window register to east     | at most 10 cycles, equal  | 8 cycles in every format and component     | sign-off bench (`latency` run) |
-| Cells                                | about 50,000              | 124,026 synthesized, 124,437 placed, 134,564 standard cells routed (fill aside) | run 015 |
-| Outline                              | about 1.5:1, E-W          | 316.224 x 213.840 um die, 1.48:1           | run 015                        |
-| Starting utilization                 | 52%                       | 52.0% at the floorplan; 55% routed with fill aside | run 015                 |
-| SLVT share                           | at most 32% of cells      | 9.8% routed                                | run 015 (`make check-vt`)      |
-| Signal layers                        | M1 to M7, every third M7 track left to the top | M7 at 6.4% of its open tracks at global route; reserved tracks open in the routed DEF and in the LEF view | run 015 |
-| Power layers                         | M8 and M9                 | M9 straps (pins) and M8 straps along the rows | run 015 (sign-off grid)     |
-| Hold buffers                         | budgeted (finding R9)     | 3,750 after the tree, 980 more at global route | run 015                     |
+| Latency, window register to east     | at most 10 cycles, equal  | 8 cycles for every beat of every format and component, with credit throttling and resets | run 016 (`make latency-proof`) |
+| Cells                                | about 125,000 (planned from the first synthesis; ceiling 250,000) | 124,026 synthesized, 135,559 standard cells routed (fill aside) | runs 015 and 017 |
+| Die area                             | at most 68,000 um2        | 67,621 um2 (316.224 x 213.840 um, 1.48:1)  | run 015                        |
+| Starting utilization                 | 52%                       | 52.0% at the floorplan                     | run 015                        |
+| SLVT share                           | at most 32% of cells      | 9.7% routed                                | run 017 (`make check-vt`)      |
+| Signal layers                        | M1 to M7, every third M7 track left to the top | no M7 shape on a reserved track in the routed DEF (`make check-routed`) or the LEF view; both instances on a 0.192 um grid in N and FS (`make check-lef-placement`) | run 017 |
+| Power layers                         | M8 and M9                 | M9 straps (pins) and M8 straps along the rows | run 017 (sign-off grid)     |
+| clk skew, functional registers       | at most 75 ps at SS (extracted) | 81.9 ps (355.4 to 437.3 ps); 67.4 ps at FF | run 017 (`make check-clock`) |
+| Hold buffers                         | budgeted (finding R9)     | 3,750 after the tree, 980 at global route, 886 and 98 in the ECO rounds | runs 015 and 017 |
 | Global routing                       | no overflow before detailed routing | 0 on every layer                 | run 015                        |
-| Detailed routing                     | no violation              | 0 markers after pass 6 (52 minutes on 12 threads); sign-off routing passes; 50 M7 jogs of 12 nets cross reserved M7 tracks (`make check-routed`) | run 015 |
-| Macro clocks ahead of their registers| about 30 ps (finding R9)  | 40 to 74 ps ahead at FF (placement parasitics) | run 015                     |
-| Static IR drop                       | at most 3% per rail       | 2.02% (VDD) and 1.53% (VSS) on the routed block at the workload's power; estimates (SRAM views typical only) | run 015 (sign-off ir) |
+| Detailed routing                     | no violation              | router: 0 markers after pass 6 in each ECO round (53 minutes on 12 threads, 48.9 GB); sign-off routing fails on the wires as the stage re-encoded them | run 017 |
+| Macro clocks ahead of their registers| about 30 ps (finding R9)  | 36 to 77 ps ahead at FF, 59 to 127 ps at SS (extracted) | run 017 (`make check-clock`) |
+| Static IR drop                       | at most 3% per rail       | passes on the routed block at the workload's power; estimates (SRAM views typical only) | run 017 (sign-off ir) |
 | Bench coverage                       | 90% lines and branches    | 99.8% lines, 99.6% branches                | sign-off coverage              |
 | Mutants caught                       | 26 of 30, 14 of 20 control| 29 of 30, 19 of 20                         | sign-off mutants               |
 
+The planned size was first set at about 50,000 cells. The first synthesis at three lanes gave
+135,948 cells (run 001), since each lane has twelve real 8 by 14 multipliers and twelve tap clips
+(about 19,700 cells a lane) and the classifier with the coefficient unit takes about 32,800; the
+plan was corrected to about 125,000 cells. The breakdown by unit is in `doc/architecture.rst`,
+section 8.
+
 ## Status
 
-The block is not signed off. The RTL, testbench, model and constraints are complete. Run 015
-rebuilt the block from an empty build folder with the RTL of commit `5dd269e` (frozen) and the
-flow of commit `b4c923c`, and took it through placement, the clock tree, global and detailed
-routing (0 markers, 52 minutes), fill, the GDS, the ECO stage and a full `signoff run` in both
-modes at every corner, 24 minutes. Sign-off passes every check but two,
-slack and electrical, which `signoff/pending` lists with their figures: setup -8.3 ps at SS on 11
-endpoints, hold -4.1 ps at FF on 8 scan inputs behind `scan_in[1]`, and slews over 0.32 ns on 37
-pins at SS and 70 at FF. The project's own track check finds 50 wrong-way M7 jogs of 12 nets
-across reserved M7 tracks, also listed there. Detailed routing now takes 52 minutes, against 3
-hours 44 minutes in run 014, so the ECO round that repairs the misses fits a session.
+The block is not signed off, and release 1.0 is not signed off either. Run 017 took run 015's
+routed block through two rounds of the ECO stage and a full `signoff run` (`build/signoff-full18`).
+Setup and hold now pass at every corner in both modes, and so do the slews at TT and FF. Open
+in `signoff/pending`, with their figures:
 
-RTL freeze: the RTL of commit `5dd269e` is frozen. Its placement, clock tree, routing and sign-off
-(runs 008 to 015) call for no RTL change: the remaining setup misses are a few picoseconds on
-11 endpoints, within reach of sizing and buffering. A later RTL change needs a reason from a report,
-a review or a failing test, and is named in `runs/`.
+- electrical: 10 pins over the 0.32 ns slew limit at SS, at the end of one 230 um scan step.
+- clocks: one clock pin at 63.4 ps against 60 ps at TT.
+- routing, drc and lvs: the ECO stage extracted the block before saving it, which re-encodes every
+  wire as one path. Sign-off's rule check then finds minimum-area and corner-spacing faults in the
+  database's wires (32,796 M2 minimum-area among them), and the GDS streamed from it has wrong
+  via enclosures and 20 missing M2 stubs. The stage now saves the router's own wiring first; that
+  has not yet run through a round.
+- record: the endpoint counts changed with the shift constraints, so `runs/signoff.csv` is to be
+  recorded again from the signed-off run.
+- own:clock_skew: 81.9 ps of skew among the functional clk registers at SS, against 75 ps.
+
+With the constraints of the current commit, sign-off's crossings and slack checks pass on run
+017's block (`build/signoff-sdc18`). The current flow (`runs/018-clock-tree.rst`) balances each
+clock gate's branch onto the registers' mean, which on run 015's placement narrowed the
+registers' spread from 95 ps to 58.7 ps at placement parasitics (23 access flops beside the SRAMs
+aside) and cut the hold buffers after the tree from 3,750 to 3,214. It also chains long scan
+steps through a buffer every 60 um, gives the chain heads 20 ps more hold margin, limits nets to
+64 loads and repairs setup with a 10 ps margin in the ECO stage. A rebuild from detailed placement
+with it has not been run.
+
+RTL freeze: the RTL of commit `5dd269e` is frozen. No report since calls for an RTL change.
 
 Closed:
 - Every unit of the specification in RTL, bit-exact against the model in all 12 bench runs, with
-  the review findings R1 to R10 and S1 to S6 covered by their tests (`doc/design_review.rst`).
-  The `alf` run includes a case of tied and near-tied ALF gradient sums and thresholds.
-- `signoff run --only lock,design,bench,coverage,mutants` passes, and so do size and the synthesized
-  half of gatesim in a full run (`build/signoff-full12`, commit `9922253`).
-- Trial-netlist timing: placed WNS -2.4 ps against the target of -47 ps (runs 012 and 013, the
-  same placed figures from two builds).
-- `signoff run --early` on the placed database passes its checks (lock, placement, exceptions,
-  constrained, sdc; verdict PARTIAL), and the floorplan and scan check passes (run 013).
-- On run 013's clock-tree database, as written by the flow, the sign-off checks equiv, structure
-  and crossings pass. The scan restitch now renames the net that a `scan_out` port leaves behind,
-  which in run 012 had made 24 registers differ from synthesis in the Verilog netlist.
-- Timing before detailed routing (run 013): setup 0.0 ps and hold +8.6 ps after the tree's repair,
-  setup +0.1 ps and hold +10.0 ps after global route's, all at estimated parasitics.
-- `.ci/run` passed on fresh clones of commit `9922253` (48 minutes), of commit `660e7a4`
-  (39 minutes) and of commit `73c1013`, the first with the port-register clock buffers
-  (45 minutes), each with an empty home folder.
-- The ECO stage runs as a scripted stage: on the stand-in (run 009) with repair, legalization of
-  new cells only, routing to zero markers, final report and GDS; on the routed block (run 014)
-  with nothing to repair.
-- Run 014's full sign-off run passed lock, size, bench, design, coverage, mutants, antenna,
-  placement, structure, grid, crossings, equiv, macros, gatesim (synthesized and final netlists),
-  parasitics, lvs (metal and vias; the SRAMs as black boxes), corners, power, ir, sdc,
-  constrained and exceptions on the routed block.
-- Run 015, routed block: detailed routing to 0 markers; sign-off passes lock, size, placement,
-  structure, grid, design, bench, crossings, equiv, coverage, lvs (metal and vias; the SRAMs as
-  black boxes), macros, parasitics, corners, gatesim, power, ir (2.02% VDD, 1.53% VSS,
-  estimates), clocks, constrained, exceptions, sdc, rtl, mutants, drc (141 of 704 windows),
-  routing and goals; the ECO stage, the hand-off views (LEF with the reserved M7 tracks open,
-  netlist, Liberty and SPEF for both corners, GDS, SDC), and the scan, X, Vt and clock checks
-  pass. The rtl check passes since the register arrays are mapped right after `proc` and the
-  registers that synthesis merges, moves or re-encodes are listed under `[[retimed]]`; 8,378 of
-  65,388 compare points rest on random cycles, not on a proof.
-- `.ci/run` passed on fresh clones of commit `d6221e2` (26 minutes), with the new synthesis, and
-  of the run-015 record (21 minutes).
-- A second full sign-off run on run 015's block with the updated pending rows
-  (`build/signoff-full15b`) ends SIGNOFF OPEN: 27 checks pass, slack and electrical are open.
-- The project's own checks (`make check-scan check-x check-vt check-clock`) each were seen to fail
-  on a bad input; the scan shift check also caught a real fault (a net and an instance of one name,
-  which no Verilog netlist can hold) in the first clock-tree database of run 010.
+  the review findings covered by their tests (`doc/design_review.rst`).
+- Latency proven beat by beat from the window register's load to `pix_out_data` (8 cycles), by a
+  tap bound into the window unit outside the sign-off bench (`make latency-proof`, run 016); the
+  sign-off bench stays at the ports and measures 11 cycles from credit to beat.
+- Setup and hold on the routed block (run 017), and the scan-enable paths of mode `shift`, timed
+  as a clk input under the 4 ns shift budget (+2,611 ps setup at SS, +20.3 ps hold at FF).
+- The reserved M7 tracks: the routed DEF has no M7 shape on them. The 50 "M7 jogs" of run 015 were
+  M6 wires after a `VIA67`, which the track check had read as M7; it now follows the route onto the
+  via's other layer (`tests/cases/routed_tracks`).
+- Run 017's sign-off passes lock, size, structure, bench, design, placement, equiv, coverage,
+  grid, gatesim, power, mutants, parasitics, corners, macros, ir, rtl, sdc and goals; with the
+  current constraints also crossings and slack.
+- The project's own checks on run 017's block: scan shift through all 8 chains, X after reset,
+  SLVT share, floorplan and routed tracks, LEF tracks and placement grid pass; the clock check
+  fails on the skew budget.
+- The per-stage setup slack table (`doc/stage_slack.rst`, from run 015) and the integration notes
+  for two instances (`doc/integration.rst`).
 
 Open:
-- Sign-off misses of run 015 (`runs/015-rebuild.rst`, section 7): setup -8.3 ps at SS on 11
-  endpoints, worst `u_sao_ahead.center_select[0]` to `stage_offset[3]`; hold -4.1 ps at FF on 8
-  endpoints from `scan_in[1]`; slews over 0.32 ns on 37 pins at SS (scan inputs) and 70 at FF.
-  They are for an ECO round on the routed database, which routes the whole block again (about an
-  hour): the router takes up every net of a database that it did not route in the same session.
-- Reserved M7 tracks: 50 wrong-way M7 jogs of 12 nets cross them in the routed DEF, which the
-  project's track check fails on; the abstract LEF shows the tracks open.
-- Setup repair at global route stalls on the gradient unit's paths (-31.2 ps at global-route
-  parasitics), which the extracted layout then meets; the routed misses lie elsewhere.
-- Clock tree: skew 135 ps at SS and 139 ps at FF, so hold repair pays for the spread (3,750
-  buffers after the tree, 980 at global route); the SRAM clocks stand 40 to 74 ps ahead of the
-  registers' mean at FF, against the plan's 30 ps.
-- Cell count. The block is about 2.5 times the planned 50,000 cells: each lane has 12 real 8 by 14
-  multipliers and 12 CDEF constraints (about 19,000 cells a lane), and the classifier takes about
-  32,000. The sign-off size bar (1.5 times the limits file's 100,000) is met.
-- The synchronizer first-stage rule of the floorplan check and the scan stitching matches by
-  structure, and missed a synchronizer whose input comes through logic in a deliberately broken
-  database; the scan shift check caught it by name.
-- Known test weaknesses: two mutants survive, and no port-level stimulus was found that can
-  catch either. The reset term of a queue entry enable in `magway_class_queue.sv` (survivor 24)
-  changes only an entry that every path reloads before it reaches a port. The inverted chroma tag
-  choice of the second beat in `magway_sao_ahead.sv` (survivor 106) changes only the first and last
-  dealt columns of a band, which are never sent and whose stored words are never read by a filter.
-  Both arguments rest on reading the RTL and on comparing every output port, cycle by cycle, of the
-  design and of each mutant over all 12 bench runs (no difference); neither is a formal proof.
+- The sign-off items above, and the rebuild with the current flow.
+- OpenROAD's incremental detailed routing flagged 1,750,838 markers by 30% of its first pass on
+  the ECO's changed database, so the ECO stage routes every net again (about an hour).
+- The synchronizer first-stage rule of the floorplan check matches by structure and missed a
+  synchronizer whose input comes through logic in a deliberately broken database; the scan shift
+  check caught it by name.
+- Known test weaknesses: two mutants survive (survivors 24 and 106), and no port-level stimulus was
+  found that catches either; the reasons are in `doc/release_notes.rst`. The latency proof runs on
+  the RTL only, since the flat netlist has no window unit to bind to.
 
 ## Use
 
@@ -129,15 +112,18 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off's lock, design and bench checks with mutants and coverage, the flow through
-global placement, `signoff run --early` on the placed database, and the floorplan and scan check.
+It runs sign-off's lock, design and bench checks with mutants and coverage, the latency proof, the
+routed-track check's test cases, the flow through global placement, `signoff run --early` on the
+placed database, and the floorplan and scan check.
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the ECO round and the
 hand-off views, then the whole sign-off and the project's own checks. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
 `make eco`, `make views` and `make model` (regenerates the test vectors from the reference model).
 Each stage is redone only when its inputs change, so `make finish` resumes at the first stage
-whose inputs are new. Detailed routing of the block takes about three hours on 12 threads
-(`ROUTE_CORES`) and up to 47 GB of memory; a machine of that size needs swap for it.
+whose inputs are new. Detailed routing of the block takes about 55 minutes on 12 threads
+(`ROUTE_CORES`) and up to 49 GB of memory, so a machine of 48 GB needs swap for it; the ECO stage
+routes the block again in the same time. Other project checks: `make latency-proof`,
+`make check-lef-placement` and `make stage-slack STAGE_RUN=NNN`.
 
 Tools that the project needs, as installed on the build machine: `signoff` (the project's
 sign-off), OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform, Yosys with `read_slang`,
