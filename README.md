@@ -92,6 +92,7 @@ Closed:
 - The project's own checks on run 017's block: scan shift through all 8 chains, X after reset,
   SLVT share, floorplan and routed tracks, LEF tracks and placement grid pass; the clock check
   fails on the skew budget.
+- `.ci/run` passed on a fresh clone of commit `1e770ef` with an empty home folder (23 minutes).
 - The per-stage setup slack table (`doc/stage_slack.rst`, from run 015) and the integration notes
   for two instances (`doc/integration.rst`).
 
