@@ -145,3 +145,144 @@ for {set round 1} {$round <= 3} {incr round} {
   global_connect
   detailed_placement
 }
+
+# ----------------------------------------------------------------------------
+# Leaf buffers far behind the mean
+# ----------------------------------------------------------------------------
+
+# A leaf buffer whose registers stand apart from the rest of the tree ends
+# a long wire: in run 018 the line buffer's access flops beside the SRAMs
+# hung on two leaves 90 to 150 um from their driver and reached their
+# registers 47 and 49 ps after the mean, while the rest of the tree ended
+# 34 ps after it. A repeater halfway along made them later still (the wire
+# is not what costs); fed from a net one to three levels up the tree,
+# through a buffer beside that net's driver, they landed between 31 ps
+# after and 31 ps before the mean. Each leaf more than 35 ps behind the
+# mean is therefore tried on each of the three nets above its driver's,
+# and stays on the one that brings its registers nearest the mean, if that
+# is at least 5 ps nearer. Only buffers are passed on the way up, so a
+# leaf behind a clock gate stays behind it. With the limit at 25 ps, 27
+# leaves moved, most of them onto the root nets of two gates, whose other
+# registers were then 8 to 12 ps later: the trials are taken one leaf at a
+# time, so the limit keeps to the few leaves outside the tree's spread.
+set leaf_limit 35.0
+
+proc leaf_register_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[$inst getMaster] getName]]} {
+      lappend pins "[$inst getName]/CLK"
+    }
+  }
+  return $pins
+}
+
+proc leaf_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc clk_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[get_property $pin lib_pin_name] ne "CLK" || ![string match SDFH* [get_property [$pin instance] ref_name]]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Buffers driving the net, upward from the leaf's own driver
+proc leaf_ancestors {leaf count} {
+  set ancestors {}
+  set inst $leaf
+  while {[llength $ancestors] < $count} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} break
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+    lappend ancestors $driver
+    set inst $driver
+  }
+  return $ancestors
+}
+
+estimate_parasitics -placement
+set mean [clk_register_mean]
+set late_leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  if {[[$output getNet] getSigType] ne "CLOCK"} continue
+  set pins [leaf_register_pins [$output getNet]]
+  if {![llength $pins]} continue
+  set offset [expr {[leaf_mean $pins] - $mean}]
+  if {$offset > $leaf_limit} { lappend late_leaves [list $inst $pins $offset] }
+}
+
+set leaf_moves 0
+foreach entry $late_leaves {
+  lassign $entry leaf pins offset
+  set input [$leaf findITerm A]
+  set home [$input getNet]
+  set best [list "" [expr {abs($offset) - 5.0}]]
+  set results {}
+  foreach ancestor [lrange [leaf_ancestors $leaf 4] 1 end] {
+    # Trial: the leaf on the ancestor's net through a buffer beside it
+    while {[$block findInst leaf_feed_$balance_buffers] ne "NULL"} { incr balance_buffers }
+    set name leaf_feed_$balance_buffers
+    lassign [$ancestor getLocation] ax ay
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    $buffer setLocation $ax [expr {$ay + round(0.27 * $micron)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$ancestor findITerm Y] getNet]
+    set feed [odb::dbNet_create $block leaf_feed_net_$balance_buffers]
+    $feed setSigType CLOCK
+    [$buffer findITerm Y] connect $feed
+    $input disconnect
+    $input connect $feed
+    estimate_parasitics -placement
+    set trial [expr {[leaf_mean $pins] - [clk_register_mean]}]
+    lappend results [format "%s %+.1f" [$ancestor getName] $trial]
+    if {abs($trial) < [lindex $best 1]} { set best [list $ancestor [expr {abs($trial)}]] }
+    # Undone before the next trial
+    $input disconnect
+    $input connect $home
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $feed
+  }
+  set ancestor [lindex $best 0]
+  if {$ancestor ne ""} {
+    while {[$block findInst leaf_feed_$balance_buffers] ne "NULL"} { incr balance_buffers }
+    lassign [$ancestor getLocation] ax ay
+    set buffer [odb::dbInst_create $block $buffer_master leaf_feed_$balance_buffers]
+    $buffer setLocation $ax [expr {$ay + round(0.27 * $micron)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$ancestor findITerm Y] getNet]
+    set feed [odb::dbNet_create $block leaf_feed_net_$balance_buffers]
+    $feed setSigType CLOCK
+    [$buffer findITerm Y] connect $feed
+    $input disconnect
+    $input connect $feed
+    incr balance_buffers
+    incr leaf_moves
+  }
+  utl::info FLW 985 [format "Leaf %s: %d registers %+.1f ps from the mean; on the nets above: %s; %s" \
+    [$leaf getName] [llength $pins] $offset [join $results ", "] \
+    [expr {$ancestor eq "" ? "left in place" : "fed from [$ancestor getName]'s net"}]]
+}
+if {$leaf_moves} {
+  global_connect
+  detailed_placement
+}
+utl::info FLW 986 "[llength $late_leaves] leaf buffers over $leaf_limit ps behind the registers' mean, $leaf_moves fed from higher up"
