@@ -9,6 +9,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Port names
@@ -64,6 +65,39 @@ set before_places {}
 foreach inst [$block getInsts] {
   dict set before_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+# ----------------------------------------------------------------------------
+# Clock pins with a slow edge
+# ----------------------------------------------------------------------------
+
+# Sign-off holds each register's clock pin to 60 ps of slew at TT. The
+# tree builder can cluster a register with others far from it: in run 017
+# a register of the SAO-ahead low-word gate stood 78 um from its leaf
+# buffer, and its routed wire gave 63.4 ps at TT and 67.1 ps at SS (the
+# slow corner reads 6 to 7% over TT on these pins). Every register clock
+# pin over 55 ps at SS is therefore driven alone by a buffer halfway along
+# its wire from the leaf buffer. Hold and setup repair below see the
+# buffer's delay.
+set clock_slew_limit 55.0
+set clock_fixes 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin lib_pin_name] ne "CLK"} continue
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= $clock_slew_limit} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [[$iterm getNet] getFirstDriverInst]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getLocation] dx dy
+  lassign [[$iterm getInst] getLocation] rx ry
+  while {[$block findInst eco_clock_buf_$clock_fixes] ne "NULL"} { incr clock_fixes }
+  insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [list [get_full_name $pin]] \
+    -location [list [expr {($dx + $rx) / 2.0 / $micron}] [expr {($dy + $ry) / 2.0 / $micron}]] \
+    -buffer_name eco_clock_buf_$clock_fixes -net_name eco_clock_net_$clock_fixes
+  utl::info FLW 987 [format "ECO: %s at %.1f ps (slow), %.1f um from %s, driven alone from halfway" \
+    [get_full_name $pin] $slew [expr {(abs($dx - $rx) + abs($dy - $ry)) / double($micron)}] [$driver getName]]
+  incr clock_fixes
+}
+utl::info FLW 988 "ECO: $clock_fixes register clock pins over $clock_slew_limit ps of slew at SS given a buffer"
 
 if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
   source $::env(ECO_EDIT_TCL)
