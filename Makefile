@@ -75,13 +75,19 @@ route: cts
 	  $(if $(DRT_END_ITER),DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITER)) route
 
 # The final database, GDS and DEF are the finished block's until the ECO
-# round writes newer ones
+# round has run on this routed block; from then on they are the round's.
+# (Run 019: a later 'make check-routed' remade the finished block's GDS
+# and, comparing dates only, copied it over the round's.)
 finish: route
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) \
 	  $(if $(DRT_END_ITER),DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITER)) finish
-	@for kind in odb gds def; do \
-	  [ $(WORK)/final.$$kind -nt $(RESULTS)/6_final.$$kind ] || cp $(RESULTS)/6_final.$$kind $(WORK)/final.$$kind; \
-	done
+	@if [ $(ECO_RESULTS)/6_final.odb -nt $(RESULTS)/6_1_fill.odb ]; then \
+	  echo "The ECO round's database, GDS and DEF stand as the final ones"; \
+	else \
+	  for kind in odb gds def; do \
+	    cmp -s $(RESULTS)/6_final.$$kind $(WORK)/final.$$kind || cp $(RESULTS)/6_final.$$kind $(WORK)/final.$$kind; \
+	  done; \
+	fi
 
 # ----------------------------------------------------------------------------
 # ECO round on the routed block, in a flow variant of its own
@@ -148,7 +154,7 @@ check-floorplan: place
 signoff-early: place
 	signoff run signoff/magway_ilf.toml --early $(WORK)/placed.odb
 
-check-routed: finish
+check-routed: eco
 	CHECK_DB=$(WORK)/final.odb FLOW_CONFIG=$(STAGE)/flow/config.mk \
 	  openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl 2>&1 | tee $(WORK)/check_routed.log
 	python3 scripts/check_routed_tracks.py $(WORK)/final.def 2>&1 | tee -a $(WORK)/check_routed.log
