@@ -10,13 +10,12 @@ The decoder top instantiates Magway-ILF twice, once for each filter slice.
 Both instances use the same GDS, LEF, Liberty, netlist, SPEF and SDC views.
 This document gives what the top level must provide and what it can rely on.
 
-The views and the clock figures below come from run 017
-(``runs/017-eco-round.rst``), which is run 015's routed block (RTL of commit
-``5dd269e``, flow of commit ``b4c923c``) after two rounds of the ECO stage.
-Pins, chains and supplies are those of run 015, which the ECO rounds did
-not change, and the IR drop of run 017's sign-off equals run 015's. The
-block is not yet signed off (``signoff/pending``), and these figures will be
-replaced by those of the signed-off run.
+The views and the clock figures below come from run 019
+(``runs/019-rebuild.rst``), the block rebuilt from detailed placement with
+the flow of commit ``fb029b9`` (RTL of commit ``5dd269e``, frozen) after one
+round of the ECO stage, and signed off in full. Pins and supplies are those
+of run 015's floorplan, which run 019 kept. The one open item, the clock
+skew against the plan's own budget, is in ``signoff/pending``.
 
 1 Picture Delivery
 ==================
@@ -121,9 +120,9 @@ instance's origin, and no y puts both layers on the default tracks.
 ``make check-lef-placement`` reads the LEF view and checks both orientations
 at the first two points of the grid. The make variables
 ``TOP_TRACK_ORIGIN``, ``TOP_TRACK_PITCH``, ``INSTANCE_X``, ``INSTANCE_STEP``
-and ``INSTANCE_ORIENT`` describe another top level. On the LEF of run 017 the
+and ``INSTANCE_ORIENT`` describe another top level. On the LEF of run 019 the
 check passes, with 1,647 reserved tracks on top tracks in each orientation
-and none of the block's 23,732 M7 shapes within spacing of a top track. It
+and none of the block's 24,141 M7 shapes within spacing of a top track. It
 fails with ``INSTANCE_X=0.064``, one M7 track off the grid.
 
 3.4 Routing over the Block
@@ -136,8 +135,8 @@ and the gaps between them on M1 to M9 are not free for the top. The top
 therefore places routing blockages over each instance on M1 to M8, on M9
 beside the pin straps, and on M7 between the reserved tracks.
 
-The routed DEF of run 017 has no M7 shape on a reserved track
-(``make check-routed``).
+The routed DEF of run 019 has no M7 shape on a reserved track
+(``make check-routed``, 5,039 M7 wires and vias).
 
 4 Clocks
 ========
@@ -152,42 +151,42 @@ each clock pin as a sink whose insertion delay is the mean below, at each
 corner.
 
 The figures were measured by ``make check-clock`` on the routed database of
-run 017 (``final.odb``) with its extracted parasitics, one SPEF view a
+run 019 (``final.odb``) with its extracted parasitics, one SPEF view a
 corner (``views/magway_ilf.slow.spef`` and ``magway_ilf.fast.spef``). The
 two views rest on one set of extraction rules.
 
-.. table:: Clock insertion delay at the registers (run 017, routed, extracted)
+.. table:: Clock insertion delay at the registers (run 019, routed, extracted)
 
    ========  ======  ========  =========  ========  =========  =========
    Clock     Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Registers
    ========  ======  ========  =========  ========  =========  =========
-   ``clk``   SS      355.4     391.0      437.3     81.9       21,001
-   ``clk``   FF      220.5     252.5      287.9     67.4       21,001
-   ``hclk``  SS      122.6     125.2      134.0     11.4       210
-   ``hclk``  FF      73.7      75.9       83.1      9.3        210
+   ``clk``   SS      371.6     402.3      448.4     76.8       21,001
+   ``clk``   FF      234.6     261.6      307.5     72.8       21,001
+   ``hclk``  SS      122.1     124.1      133.6     11.5       210
+   ``hclk``  FF      73.5      75.5       83.5      10.0       210
    ========  ======  ========  =========  ========  =========  =========
 
 The clock pins of the six SRAMs are scheduled ahead of the registers around
 them, so that the SRAM inputs get their hold time. Their lead on the ``clk``
 register mean, from the same run and check, is given below.
 
-.. table:: SRAM clock lead on the ``clk`` register mean (run 017, routed, extracted)
+.. table:: SRAM clock lead on the ``clk`` register mean (run 019, routed, extracted)
 
    =======================  =======  =======
    SRAM                     SS (ps)  FF (ps)
    =======================  =======  =======
-   ``u_coef.u_sram``        59.0     36.1
-   ``u_lb_chroma0.u_sram``  65.3     42.6
-   ``u_lb_chroma1.u_sram``  114.4    68.6
-   ``u_lb_luma0.u_sram``    105.2    55.5
-   ``u_lb_luma1.u_sram``    82.6     52.3
-   ``u_lb_luma2.u_sram``    127.4    77.1
+   ``u_coef.u_sram``        72.9     46.9
+   ``u_lb_chroma0.u_sram``  76.6     50.9
+   ``u_lb_chroma1.u_sram``  124.8    76.5
+   ``u_lb_luma0.u_sram``    129.3    78.8
+   ``u_lb_luma1.u_sram``    83.0     51.5
+   ``u_lb_luma2.u_sram``    135.8    83.3
    =======================  =======  =======
 
-The Liberty views of run 017 also carry clock-tree-path arcs on both clock
+The Liberty views of run 019 also carry clock-tree-path arcs on both clock
 pins, written by the timing-model generator. They do not agree with the
-table above (``clk`` at SS from 125.9 ps on the minimum rising arc to 333.2
-ps on the maximum falling arc). A top-level tree that balances on those arcs
+table above (``clk`` at SS from 125.9 ps on the minimum arc to 329.6 ps on
+the maximum arc; at FF from 77.1 to 179.2 ps). A top-level tree that balances on those arcs
 must be checked against the table until the two are reconciled.
 
 4.2 Uncertainty and Derates
@@ -278,11 +277,11 @@ specified in :doc:`interface` section 6.
 
 Every register of the block is on one of 8 scan chains, and no chain crosses
 a clock domain. In mode ``shift`` both clocks run at 10 ns from their pins,
-and ``test_mode`` opens every clock gate. The chains of run 015, as the
+and ``test_mode`` opens every clock gate. The chains of run 019, as the
 project's routed check (``make check-routed``) traced them in its final
 database, are listed below.
 
-.. table:: Scan chains (run 015)
+.. table:: Scan chains (run 019)
 
    =========  =======  ===========  ==================================
    Chain      Clock    Registers    Ports
@@ -327,18 +326,24 @@ point, so the top connects every strap of both nets.
 
 The specification's limit of 3% of the supply on each rail covers the drop
 in the block and in the top grid together, since the two add. The block's
-share, from the sign-off IR check of run 015 at the workload's power, is
+share, from the sign-off IR check of run 019 at the workload's power, is
 given below with what is left for the top. Each instance draws 81.3 mW at
-that workload (run 015, estimate).
+that workload (run 019, estimate).
 
-.. table:: Static IR drop per rail (run 015, estimates)
+.. table:: Static IR drop per rail (run 019, estimates)
 
    =====  =================  =====  ==================
    Rail   Block              Limit  Left for the top
    =====  =================  =====  ==================
-   VDD    2.02% (14.1 mV)    3%     0.98%
-   VSS    1.53% (10.7 mV)    3%     1.47%
+   VDD    2.06% (14.4 mV)    3%     0.94%
+   VSS    2.77% (19.4 mV)    3%     0.23%
    =====  =================  =====  ==================
+
+The block's VSS share rose from 1.53% in run 015 to 2.77% in run 019 with
+the same grid; the cause has not been traced. The
+0.23% left on VSS is less than a top grid can be expected to hold, so the
+VSS figure is to be read again on the top's own grid and sources before the
+two drops are taken as meeting the limit together.
 
 The top's own drop is measured from its supply sources to the block's M9
 pins, with both instances drawing their power at once.

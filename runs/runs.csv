@@ -31,3 +31,7 @@ run,rtl,lanes,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area
 017-eco-round,commit 5dd269e (frozen),3,sign-off on round 2 (slack met; electrical 10 SS pins; drc and lvs from the GDS stream),met,0,met,,drc failed (GDS stream),,135559,runs/017-eco-round.rst
 018-clock-tree,commit 5dd269e (frozen),3,clock tree + repair (variant E: gate balancing),-2.0,,+9.6,,,,3214 hold buffers,runs/018-clock-tree.rst
 018-clock-tree,commit 5dd269e (frozen),3,clock tree + repair (variant B: 30 um clusters + gate balancing),-0.6,,+9.3,,,,3085 hold buffers,runs/018-clock-tree.rst
+019-rebuild,commit 5dd269e (frozen),3,clock tree + repair (gate balance + late leaves fed from higher up),0.0,0,+8.9,,,,3205 hold buffers,runs/019-rebuild.rst
+019-rebuild,commit 5dd269e (frozen),3,global route + repair,-9.7,-28.6,+10.0,0,,,918 hold buffers,runs/019-rebuild.rst
+019-rebuild,commit 5dd269e (frozen),3,detailed route,-6.0,-37.7,-12.2,,0 markers,,,runs/019-rebuild.rst
+019-rebuild,commit 5dd269e (frozen),3,ECO round (3 clock pins + repair + full reroute),0.0,0,+7.2,,0 markers,,561 cells added (75 hold buffers),runs/019-rebuild.rst

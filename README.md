@@ -6,37 +6,36 @@ sample per lane per cycle, and sends the filtered samples east exactly 8 cycles 
 the window register. It is hardened as one flat ASAP7 block, `magway_ilf`, with six SRAM macros,
 for a compute clock of 943 ps at SS, 0.63 V, 100 C.
 
-![Routed block of run 017: SRAMs at the west end, M5 to M7 wiring shown](doc/images/layout.png)
+![Routed block of run 019: SRAMs at the west end, M5 to M7 wiring shown](doc/images/layout.png)
 
 ## Targets and results
 
 The table gives each target against the latest measured figure and the run that produced it. Run
-017 is run 015's routed block (RTL of commit `5dd269e`, frozen; flow of commit `b4c923c` to
-detailed routing) after two rounds of the scripted ECO stage, signed off
-in full; its record is `runs/017-eco-round.rst`. Figures that rest on the SRAMs' typical-only
-timing views are estimates. The flow of the current commit differs from run 017's in the clock
-tree, the scan steps, the repair margins and the ECO stage (`runs/018-clock-tree.rst`), and no
-block has yet been built with it.
+019 is the block rebuilt from detailed placement with the flow of commit `fb029b9` (RTL of commit
+`5dd269e`, frozen), after one round of the scripted ECO stage, signed off in full
+(`build/signoff-final19`); its record is `runs/019-rebuild.rst`. Commits after `fb029b9` change
+no input of the flow's stages. Figures that rest on the SRAMs' typical-only timing views are
+estimates.
 
 | Target                               | Specified                 | Measured                                   | Source                         |
 |--------------------------------------|---------------------------|--------------------------------------------|--------------------------------|
-| Compute clock at SS, 0.63 V, 100 C   | 943 ps                    | met at every corner in both modes on the routed and extracted block (setup -8.3 ps and hold -4.1 ps in run 015) | run 017 (sign-off slack) |
+| Compute clock at SS, 0.63 V, 100 C   | 943 ps                    | met at every corner in both modes on the routed and extracted block: setup +3.4 ps at SS, hold +7.2 ps at FF (run 015: -8.3 and -4.1 ps) | run 019 (sign-off slack) |
 | Placed WNS of the trial netlist      | no worse than -47 ps      | -3.5 ps after setup repair at placement (-50.4 ps before) | run 015 |
-| Fabric clock                         | 2.5 ns                    | met on the routed block                    | run 017 (sign-off slack)       |
+| Fabric clock                         | 2.5 ns                    | met on the routed block                    | run 019 (sign-off slack)       |
 | Throughput (workload run)            | at least 3.0 Gsample/s    | 3.163 Gsample/s                            | sign-off bench                 |
 | Latency, window register to east     | at most 10 cycles, equal  | 8 cycles for every beat of every format and component, with credit throttling and resets | run 016 (`make latency-proof`) |
-| Cells                                | about 125,000 (planned from the first synthesis; ceiling 250,000) | 124,026 synthesized, 135,559 standard cells routed (fill aside) | runs 015 and 017 |
-| Die area                             | at most 68,000 um2        | 67,621 um2 (316.224 x 213.840 um, 1.48:1)  | run 015                        |
-| Starting utilization                 | 52%                       | 52.0% at the floorplan                     | run 015                        |
-| SLVT share                           | at most 32% of cells      | 9.7% routed                                | run 017 (`make check-vt`)      |
-| Signal layers                        | M1 to M7, every third M7 track left to the top | no M7 shape on a reserved track in the routed DEF (`make check-routed`) or the LEF view; both instances on a 0.192 um grid in N and FS (`make check-lef-placement`) | run 017 |
-| Power layers                         | M8 and M9                 | M9 straps (pins) and M8 straps along the rows | run 017 (sign-off grid)     |
-| clk skew, functional registers       | at most 75 ps at SS (extracted) | 81.9 ps (355.4 to 437.3 ps); 67.4 ps at FF | run 017 (`make check-clock`) |
-| Hold buffers                         | budgeted (finding R9)     | 3,750 after the tree, 980 at global route, 886 and 98 in the ECO rounds | runs 015 and 017 |
-| Global routing                       | no overflow before detailed routing | 0 on every layer                 | run 015                        |
-| Detailed routing                     | no violation              | router: 0 markers after pass 6 in each ECO round (53 minutes on 12 threads, 48.9 GB); sign-off routing fails on the wires as the stage re-encoded them | run 017 |
-| Macro clocks ahead of their registers| about 30 ps (finding R9)  | 36 to 77 ps ahead at FF, 59 to 127 ps at SS (extracted) | run 017 (`make check-clock`) |
-| Static IR drop                       | at most 3% per rail       | passes on the routed block at the workload's power; estimates (SRAM views typical only) | run 017 (sign-off ir) |
+| Cells                                | about 125,000 (planned from the first synthesis; ceiling 250,000) | 124,026 synthesized, 137,284 standard cells routed (fill and taps aside) | runs 015 and 019 |
+| Die area                             | at most 68,000 um2        | 67,621 um2 (316.224 x 213.840 um, 1.48:1)  | run 015 floorplan, kept in run 019 |
+| Starting utilization                 | 52%                       | 52.0% at the floorplan                     | run 015 floorplan, kept in run 019 |
+| SLVT share                           | at most 32% of cells      | 9.4% routed                                | run 019 (`make check-vt`)      |
+| Signal layers                        | M1 to M7, every third M7 track left to the top | no M7 shape on a reserved track in the routed DEF (`make check-routed`, 5,039 M7 shapes) or the LEF view; both instances on a 0.192 um grid in N and FS (`make check-lef-placement`) | run 019 |
+| Power layers                         | M8 and M9                 | M9 straps (pins) and M8 straps along the rows | run 019 (sign-off grid)     |
+| clk skew, functional registers       | at most 75 ps at SS (extracted) | 76.8 ps (371.6 to 448.4 ps); 72.8 ps at FF (run 017: 81.9 ps) | run 019 (`make check-clock`) |
+| Hold buffers                         | budgeted (finding R9)     | 3,205 after the tree, 918 at global route, 75 in the ECO round (run 015: 3,750 and 980; run 017 ECO: 886 and 98) | run 019 |
+| Global routing                       | no overflow before detailed routing | 0 on every layer                 | run 019                        |
+| Detailed routing                     | no violation              | 0 markers (63 minutes on 12 threads, 48.9 GB); the ECO round routed every net again to 0 markers (62 minutes); sign-off routing, drc and lvs pass | run 019 |
+| Macro clocks ahead of their registers| about 30 ps (finding R9)  | 47 to 83 ps ahead at FF, 73 to 136 ps at SS (extracted) | run 019 (`make check-clock`) |
+| Static IR drop                       | at most 3% per rail       | 2.06% VDD, 2.77% VSS at the workload's power; estimates (SRAM views typical only) | run 019 (sign-off ir) |
 | Bench coverage                       | 90% lines and branches    | 99.8% lines, 99.6% branches                | sign-off coverage              |
 | Mutants caught                       | 26 of 30, 14 of 20 control| 29 of 30, 19 of 20                         | sign-off mutants               |
 
@@ -48,30 +47,20 @@ section 8.
 
 ## Status
 
-The block is not signed off, and release 1.0 is not signed off either. Run 017 took run 015's
-routed block through two rounds of the ECO stage and a full `signoff run` (`build/signoff-full18`).
-Setup and hold now pass at every corner in both modes, and so do the slews at TT and FF. Open
-in `signoff/pending`, with their figures:
+STATUS_VERDICT
 
-- electrical: 10 pins over the 0.32 ns slew limit at SS, at the end of one 230 um scan step.
-- clocks: one clock pin at 63.4 ps against 60 ps at TT.
-- routing, drc and lvs: the ECO stage extracted the block before saving it, which re-encodes every
-  wire as one path. Sign-off's rule check then finds minimum-area and corner-spacing faults in the
-  database's wires (32,796 M2 minimum-area among them), and the GDS streamed from it has wrong
-  via enclosures and 20 missing M2 stubs. The stage now saves the router's own wiring first; that
-  has not yet run through a round.
-- record: the endpoint counts changed with the shift constraints, so `runs/signoff.csv` is to be
-  recorded again from the signed-off run.
-- own:clock_skew: 81.9 ps of skew among the functional clk registers at SS, against 75 ps.
+Run 019 rebuilt the block from detailed placement with the flow of commit `fb029b9`: the clock
+gates placed at their registers' centre and each gate's branch fed onto the registers' mean, the
+two leaf buffers that ended far behind the mean fed from higher up the tree, long scan steps
+chained through a buffer every 60 um, and one round of the ECO stage (`runs/019-rebuild.rst`).
+The full `signoff run` on it is `build/signoff-final19`, and `runs/signoff.csv` was recorded from
+it. Open in `signoff/pending`, with its figure:
 
-With the constraints of the current commit, sign-off's crossings and slack checks pass on run
-017's block (`build/signoff-sdc18`). The current flow (`runs/018-clock-tree.rst`) balances each
-clock gate's branch onto the registers' mean, which on run 015's placement narrowed the
-registers' spread from 95 ps to 58.7 ps at placement parasitics (23 access flops beside the SRAMs
-aside) and cut the hold buffers after the tree from 3,750 to 3,214. It also chains long scan
-steps through a buffer every 60 um, gives the chain heads 20 ps more hold margin, limits nets to
-64 loads and repairs setup with a 10 ps margin in the ECO stage. A rebuild from detailed placement
-with it has not been run.
+- own:clock_skew: 76.8 ps of skew among the functional clk registers at SS on the routed and
+  extracted block, against the plan's 75 ps (82.2 ps in run 015, 81.9 ps in run 017). The latest
+  registers are the line buffer's `stored` registers behind the store gate, whose second tree
+  level drives 12 leaf buffers over a wire that takes 114 to 116 ps at SS; the earliest are lane
+  0's multiplier registers.
 
 RTL freeze: the RTL of commit `5dd269e` is frozen. No report since calls for an RTL change.
 
@@ -81,25 +70,30 @@ Closed:
 - Latency proven beat by beat from the window register's load to `pix_out_data` (8 cycles), by a
   tap bound into the window unit outside the sign-off bench (`make latency-proof`, run 016); the
   sign-off bench stays at the ports and measures 11 cycles from credit to beat.
-- Setup and hold on the routed block (run 017), and the scan-enable paths of mode `shift`, timed
-  as a clk input under the 4 ns shift budget (+2,611 ps setup at SS, +20.3 ps hold at FF).
-- The reserved M7 tracks: the routed DEF has no M7 shape on them. The 50 "M7 jogs" of run 015 were
-  M6 wires after a `VIA67`, which the track check had read as M7; it now follows the route onto the
-  via's other layer (`tests/cases/routed_tracks`).
-- Run 017's sign-off passes lock, size, structure, bench, design, placement, equiv, coverage,
-  grid, gatesim, power, mutants, parasitics, corners, macros, ir, rtl, sdc and goals; with the
-  current constraints also crossings and slack.
-- The project's own checks on run 017's block: scan shift through all 8 chains, X after reset,
+- Setup and hold on the routed block at every corner in both modes (run 019: +3.4 ps setup at SS,
+  +7.2 ps hold at FF), and the scan-enable paths of mode `shift`, timed as a clk input under the
+  4 ns shift budget.
+- Slews and capacitances at every corner, and clock-pin slews: the ECO stage drives each register
+  clock pin over 55 ps at SS from a buffer halfway along its wire (three pins in run 019).
+- Routing, drc and lvs on the ECO round's layout: the stage saves the router's wiring before its
+  closing extraction.
+- The reserved M7 tracks: the routed DEF has no M7 shape on them, and the LEF view keeps them
+  open in both allowed orientations on a 0.192 um grid.
+- The project's own checks on run 019's block: scan shift through all 8 chains, X after reset,
   SLVT share, floorplan and routed tracks, LEF tracks and placement grid pass; the clock check
-  fails on the skew budget.
-- `.ci/run` passed on a fresh clone of commit `1e770ef` with an empty home folder (23 minutes).
-- The per-stage setup slack table (`doc/stage_slack.rst`, from run 015) and the integration notes
-  for two instances (`doc/integration.rst`).
+  fails on the skew budget only.
+- `.ci/run` passed on a fresh clone of commit `fb029b9` with an empty home folder (25 minutes).
+- The per-stage setup slack table (`doc/stage_slack.rst`) and the integration notes for two
+  instances (`doc/integration.rst`), from run 019.
 
 Open:
-- The sign-off items above, and the rebuild with the current flow.
+- own:clock_skew, above.
+- Release 1.0: RELEASE_STATUS
 - OpenROAD's incremental detailed routing flagged 1,750,838 markers by 30% of its first pass on
-  the ECO's changed database, so the ECO stage routes every net again (about an hour).
+  the ECO's changed database (run 017), so the ECO stage routes every net again (about an hour).
+- A `make signoff` from an empty build folder was not run for run 019: synthesis, the floorplan
+  and global placement were taken over from the build folder, whose inputs' content had not
+  changed since run 015.
 - The synchronizer first-stage rule of the floorplan check matches by structure and missed a
   synchronizer whose input comes through logic in a deliberately broken database; the scan shift
   check caught it by name.
@@ -121,9 +115,10 @@ hand-off views, then the whole sign-off and the project's own checks. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
 `make eco`, `make views` and `make model` (regenerates the test vectors from the reference model).
 Each stage is redone only when its inputs change, so `make finish` resumes at the first stage
-whose inputs are new. Detailed routing of the block takes about 55 minutes on 12 threads
+whose inputs are new. Detailed routing of the block takes about 63 minutes on 12 threads
 (`ROUTE_CORES`) and up to 49 GB of memory, so a machine of 48 GB needs swap for it; the ECO stage
-routes the block again in the same time. Other project checks: `make latency-proof`,
+routes the block again in about the same time (80 minutes for the round in run 019). From
+detailed placement to the views took 3 hours 30 minutes in run 019. Other project checks: `make latency-proof`,
 `make check-lef-placement` and `make stage-slack STAGE_RUN=NNN`.
 
 Tools that the project needs, as installed on the build machine: `signoff` (the project's
