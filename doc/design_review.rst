@@ -51,7 +51,7 @@ The first review found the faults R1 to R10.
                    stacked 84 um macros with row halos             utilization
    R9    medium    Fakeram inputs need 50 ps of hold, about 2,900  Macro clock pins scheduled about 30 ps ahead of     FF hold report after the
                    hold buffers with a balanced tree               their registers, remaining hold buffers budgeted    clock tree (runs 010,
-                                                                                                                       012, 013 and 015)
+                                                                                                                       012, 013, 015 and 019)
    R10   medium    2,048 filtered columns plus context need 2,056  A stripe as dealt, context included, is at most     ``wide``
                    columns of line buffer                          2,048 luma columns
    ====  ========  ==============================================  ==================================================  ========================

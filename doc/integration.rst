@@ -327,7 +327,7 @@ point, so the top connects every strap of both nets.
 The specification's limit of 3% of the supply on each rail covers the drop
 in the block and in the top grid together, since the two add. The block's
 share, from the sign-off IR check of run 019 at the workload's power, is
-given below with what is left for the top. Each instance draws 81.3 mW at
+given below with what is left for the top. Each instance draws 82.4 mW at
 that workload (run 019, estimate).
 
 .. table:: Static IR drop per rail (run 019, estimates)

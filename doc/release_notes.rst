@@ -8,19 +8,12 @@ Magway-ILF Release 1.0
 
 Release 1.0 hands the Magway-ILF block to chip integration for both filter
 slices. It holds the RTL of commit ``5dd269e`` (frozen) and the layout of
-run 015, which was built with the flow of commit ``b4c923c``. The block is
-not signed off. Its last full sign-off run ended SIGNOFF OPEN on a few
-picoseconds of setup and hold slack and on slew at up to 70 pins a corner,
-as section 3 gives. The wire jogs across the reserved M7 tracks that it also
-listed were M6 wires misread by the project's track check, which has been
-corrected.
-
-Run 017 took run 015's block through two rounds of the ECO stage and met
-setup and hold at every corner, but the stage extracted the block before
-saving it, which re-encodes the routed wires, and sign-off's routing, drc
-and lvs checks fail on the result (``runs/017-eco-round.rst``). The release
-layout therefore stays that of run 015 until a block is rebuilt with the
-current flow.
+run 019, which was built with the flow of commit ``fb029b9``: detailed
+placement to GDS, one round of the scripted ECO stage and the hand-off
+views (``runs/019-rebuild.rst``). The block is signed off:
+its full ``signoff run`` ended SIGNOFF PASS. The plan's own budget for the
+clock skew is still missed by 1.8 ps (section 3), so the release bars,
+which admit no open item, were not run, and release 1.0 is not signed off.
 
 1 Contents
 ==========
@@ -53,10 +46,10 @@ top level uses the two mode files.
 
 ``make views`` writes the hand-off views into the ``views`` folder of the
 build. They are built from the checkout and are not kept in the repository.
-The views of run 015 are listed below. The slow corner is SS, 0.63 V, 100 C
+The views of run 019 are listed below. The slow corner is SS, 0.63 V, 100 C
 and the fast corner is FF.
 
-.. table:: Hand-off views of run 015
+.. table:: Hand-off views of run 019
 
    =========  =============================  ==============================================
    View       File                           Content
@@ -72,32 +65,18 @@ and the fast corner is FF.
               ``magway_ilf.shift.sdc``
    =========  =============================  ==============================================
 
-The views of run 015 come from its ECO stage run without repair
-(``ECO_REPAIR=0``), so they show the routed block with the misses of
-section 3. The SRAMs have typical-only timing views, so the Liberty arcs
+The views of run 019 are written from the ECO round's database, one corner
+a session. The SRAMs have typical-only timing views, so the Liberty arcs
 that pass through them are estimates.
 
 2 Verdict
 =========
 
-The second full ``signoff run`` on run 015's routed block, made once the
-pending rows held run 015's figures, ended SIGNOFF OPEN. Its checks are
-grouped below by result.
-
-.. table:: Sign-off checks of run 015
-
-   ================  =====  ==================================================
-   Result            Count  Checks
-   ================  =====  ==================================================
-   Passed            27     lock, size, design, bench, coverage, mutants,
-                            gatesim, equiv, rtl, structure, crossings,
-                            placement, macros, grid, routing, power, ir,
-                            drc, lvs, corners, parasitics, clocks, sdc,
-                            constrained, exceptions, goals, record
-   Open              2      slack, electrical
-   Not applicable    5      antenna (the kit has no antenna rules), frozen,
-                            rebuilt, levels, faults
-   ================  =====  ==================================================
+The full ``signoff run`` on run 019's block (``build/signoff-final19``)
+ended SIGNOFF PASS: every check passed, and antenna (the kit has no antenna
+rules), frozen, rebuilt, levels and faults had nothing to judge, and
+record wrote the run's 15 figures to ``runs/signoff.csv`` instead of
+comparing them.
 
 The main figures of the release are given below, each with the run that
 measured it.
@@ -108,50 +87,49 @@ measured it.
    Figure                              Value                         Run
    ==================================  ============================  ========================
    Throughput (workload run)           3.163 Gsample/s               sign-off bench
-   Latency, window register to east    8 cycles in every format      sign-off bench
+   Latency, window register to east    8 cycles for every beat       run 016 (latency proof)
    Bench coverage                      99.8% lines, 99.6% branches   sign-off coverage
    Mutants caught                      29 of 30, 19 of 20 control    sign-off mutants
+   Setup at SS, worst                  +3.4 ps                       run 019 (sign-off slack)
+   Hold at FF, worst                   +7.2 ps                       run 019 (sign-off slack)
    Synthesized cells                   124,026                       run 015
-   Standard cells, routed              134,564 (fill aside)          run 015
-   Die                                 316.224 x 213.840 um          run 015
-   Static IR drop (estimate)           2.02% VDD, 1.53% VSS          run 015 (sign-off ir)
-   Power at the workload (estimate)    81.3 mW                       run 015 (sign-off power)
-   SLVT share                          9.8%                          run 015 (``check-vt``)
+   Standard cells, routed              137,284 (fill and taps aside) run 019
+   Die                                 316.224 x 213.840 um          run 019
+   Static IR drop (estimate)           2.06% VDD, 2.77% VSS          run 019 (sign-off ir)
+   Power at the workload (estimate)    82.4 mW                       run 019 (sign-off power)
+   SLVT share                          9.4%                          run 019 (``check-vt``)
+   clk skew, SS, extracted             76.8 ps (budget 75 ps)        run 019 (``check-clock``)
    ==================================  ============================  ========================
 
 The IR drop and power rest on the SRAMs' typical-only models and are
-estimates. Of the project's own checks on the routed block, the scan shift,
-four-state reset, threshold-voltage and routed track checks pass. The clock
-check, read on the extracted layout since run 017, fails its 75 ps skew
-budget at 82.2 ps.
+estimates. The VSS drop leaves 0.23% of the 3% limit to the top grid
+(:doc:`integration` section 8.2). Of the project's own checks on the routed
+block, the scan shift, four-state reset, threshold-voltage, routed track,
+LEF track and LEF placement checks pass; the clock check fails its 75 ps
+skew budget at 76.8 ps.
 
 3 Open Items
 ============
 
-Each miss below stands in ``signoff/pending`` with its figure.
+The miss below stands in ``signoff/pending`` with its figure.
 
-.. table:: Open items of run 015
+.. table:: Open items of run 019
 
    ====================  =====================================================  ==============
    Item                  Figure                                                 Found by
    ====================  =====================================================  ==============
-   Setup at SS           -8.3 ps on 11 of 43,948 endpoints, -50.6 ps in all.    slack
-                         The worst path runs from
-                         ``u_linebuf.u_sao_ahead.center_select[0]`` to
-                         ``stage_offset[3]``
-   Hold at FF            -4.1 ps on 8 endpoints, -10.8 ps in all, every one a   slack
-                         scan input reached from ``scan_in[1]``, in both
-                         modes. At TT one of them misses by 1.9 ps
-   Slew over 0.32 ns     37 pins at SS (worst 0.330 ns), 11 at TT and 70 at     electrical
-                         FF (worst 0.340 ns), in both modes
-   Clock skew            82.2 ps among the clk registers at SS on the            ``make
-                         extracted layout, against 75 ps                        check-clock``
+   Clock skew            76.8 ps among the clk registers at SS on the           ``make
+                         extracted layout (371.6 to 448.4 ps), against 75 ps.   check-clock``
+                         The latest are the line buffer's ``stored``
+                         registers behind the store gate; the earliest lane
+                         0's multiplier registers
    ====================  =====================================================  ==============
 
-The setup, hold and slew misses lie in nets that sizing and buffering on the
-routed database can repair, which run 017 did for setup and hold. The skew
-calls for the clock-gate balancing of the current flow
-(``runs/018-clock-tree.rst``) and a rebuild.
+The skew has come down from 82.2 ps (run 015) through 81.9 ps (run 017) to
+76.8 ps by placing the clock gates at their registers, balancing each gate's
+branch and feeding the two latest free-tree leaves from higher up. The next
+step is the store gate's branch: its second level drives 12 leaf buffers
+over a wire that takes 114 to 116 ps at SS.
 
 4 Known Test Weaknesses
 =======================

@@ -105,7 +105,81 @@ The whole round took 80 minutes.
 4 Sign-off
 ==========
 
-SIGNOFF_RESULT
+The first full run (``build/signoff-full19``, from 04:39 to 05:47 on 10
+cores) read the pending rows of run 017, and its checks all passed but for
+those rows, which now matched nothing:
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 402 s
+           fail pending/*: nothing fails under the pending row magway_ilf:lvs: remove the row
+   FAIL  drc          3 of 4 items passed, 876 s
+           fail pending/*: nothing fails under the pending row magway_ilf:drc: remove the row
+   FAIL  electrical   13 of 14 items passed, 1970 s
+           fail pending/*: nothing fails under the pending row magway_ilf:electrical: remove the row
+   PASS  slack        36 of 36 items passed, 1974 s
+   FAIL  clocks       16 of 17 items passed, 3312 s
+           fail pending/*: nothing fails under the pending row magway_ilf:clocks: remove the row
+   FAIL  routing      6 of 7 items passed, 3755 s
+           fail pending/*: nothing fails under the pending row magway_ilf:routing: remove the row
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row magway_ilf:record: remove the row
+           note: 15 figures were written to runs/signoff.csv, not compared
+   figures: bench_latency_cycles=8 bench_throughput_gsps=3.163 synth_cells=1.2402e+05 die_area_um2=67621 core_area_um2=65350 cell_area_um2=20692 wire_length_um=1.2348e+06 power_mw=82.38 period_ns=0.943 setup_slack_ns=0.003375 hold_slack_ns=0.007238 timed_endpoints=1.0931e+05 exceptions=16 excepted_endpoints=1382 max_delays_ns=10.868
+   SIGNOFF FAIL magway_ilf (not signed off): 23 passed; failed: routing, drc, lvs, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It recorded its figures in ``runs/signoff.csv``. The rows were removed and
+the run repeated on the same files, on 8 cores, from 05:22 to 06:31
+(``build/signoff-final19``), again with ``--record``, so that its record
+check wrote the figures rather than compare them:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 43 s
+   PASS  bench        16 of 16 items passed, 64 s
+   PASS  design       14 of 14 items passed, 77 s
+   PASS  placement    4 of 4 items passed, 125 s
+   PASS  equiv        6 of 6 items passed, 148 s
+   PASS  coverage     3 of 3 items passed, 173 s
+   PASS  gatesim      24 of 24 items passed, 388 s
+   PASS  lvs          7 of 7 items passed, 419 s
+   PASS  mutants      2 of 2 items passed, 515 s
+   PASS  grid         7 of 7 items passed, 826 s
+   PASS  rtl          7 of 7 items passed, 1036 s
+   PASS  drc          3 of 3 items passed, 1096 s
+   PASS  power        4 of 4 items passed, 1202 s
+   PASS  crossings    11 of 11 items passed, 1254 s
+   PASS  parasitics   3 of 3 items passed, 2000 s
+   PASS  electrical   13 of 13 items passed, 2001 s
+   PASS  slack        36 of 36 items passed, 2006 s
+   PASS  macros       11 of 11 items passed, 2006 s
+   PASS  corners      11 of 11 items passed, 2006 s
+   PASS  exceptions   3 of 3 items passed, 3222 s
+   PASS  constrained  19 of 19 items passed, 3222 s
+   PASS  clocks       16 of 16 items passed, 3222 s
+   PASS  sdc          21 of 21 items passed, 3223 s
+   PASS  ir           2 of 2 items passed, 3323 s
+   PASS  routing      6 of 6 items passed, 3819 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_latency_cycles=8 bench_throughput_gsps=3.163 synth_cells=1.2402e+05 die_area_um2=67621 core_area_um2=65350 cell_area_um2=20692 wire_length_um=1.2348e+06 power_mw=82.38 period_ns=0.943 setup_slack_ns=0.003375 hold_slack_ns=0.007238 timed_endpoints=1.0931e+05 exceptions=16 excepted_endpoints=1382 max_delays_ns=10.868
+   SIGNOFF PASS magway_ilf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst setup slack is +3.4 ps (SS, mode ``func``), worst hold slack +7.2 ps
+(FF), power at the workload 82.4 mW and static IR drop 2.06% on VDD and
+2.77% on VSS (estimates, since the SRAMs have typical-only views). The
+first run was started once at 04:23 and stopped: a ``make check-routed``
+started beside it had remade the finished block's GDS and copied it over
+the ECO round's ``final.gds`` (the ``finish`` target compared dates only).
+The ECO round's GDS was put back, the run started again, and the
+``Makefile`` now leaves the round's files in place (commit ``d7579d7``).
 
 5 Own Checks
 ============
@@ -145,11 +219,24 @@ lead the register mean by 72.9 to 135.8 ps at SS and 46.9 to 83.3 ps at FF.
    ================================  ==========================================  ==========================================
    clk skew, SS, extracted           82.2 ps / 81.9 ps                           76.8 ps (budget 75 ps)
    Hold buffers                      3,750 tree, 980 global route; 886 + 98 ECO  3,205 tree, 918 global route, 75 ECO
-   Setup at SS, sign-off             -8.3 ps, 11 endpoints / met                 SETUP
-   Hold at FF, sign-off              -4.1 ps, 8 endpoints / met                  HOLD
-   Slew over 0.32 ns                 37 SS, 11 TT, 70 FF pins / 10 SS            SLEW
-   Clock-pin slew at TT              pass / 63.4 ps on one pin                   CSLEW
+   Setup at SS, sign-off             -8.3 ps, 11 endpoints / met                 +3.4 ps (func, SS)
+   Hold at FF, sign-off              -4.1 ps, 8 endpoints / met                  +7.2 ps
+   Slew over 0.32 ns                 37 SS, 11 TT, 70 FF pins / 10 SS            none at any corner
+   Clock-pin slew at TT              pass / 63.4 ps on one pin                   pass (3 pins given a buffer)
    Reserved M7 tracks                50 "jogs" (M6 wires, misread) / clear       clear (5,039 M7 shapes)
-   Routing, drc, lvs (sign-off)      pass / fail (extraction before saving)      ROUTEDRC
+   Routing, drc, lvs (sign-off)      pass / fail (extraction before saving)      pass
    Cells, standard, routed           134,564 / 135,559                           137,284
    ================================  ==========================================  ==========================================
+
+7 Next on the Worst Path
+========================
+
+The skew misses its budget by 1.8 ps, at the late end. The store gate's
+second tree level (``clkbuf_2_2_0_u_linebuf.stored_clock``) drives 12 leaf
+buffers beside the SRAMs, and the routed wire from it to the leaves' outputs
+takes 114 to 116 ps at SS (late arrivals). Splitting that net into two
+drivers, or feeding half of its leaves from the gate's root net as the
+late-leaf step does for the free tree (it did not fire here: the leaves read
+under 35 ps late at placement parasitics), would take the store registers
+towards the mean. The early end, lane 0's multiplier registers, is 30 ps
+ahead of the mean.

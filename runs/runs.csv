@@ -35,3 +35,4 @@ run,rtl,lanes,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area
 019-rebuild,commit 5dd269e (frozen),3,global route + repair,-9.7,-28.6,+10.0,0,,,918 hold buffers,runs/019-rebuild.rst
 019-rebuild,commit 5dd269e (frozen),3,detailed route,-6.0,-37.7,-12.2,,0 markers,,,runs/019-rebuild.rst
 019-rebuild,commit 5dd269e (frozen),3,ECO round (3 clock pins + repair + full reroute),0.0,0,+7.2,,0 markers,,561 cells added (75 hold buffers),runs/019-rebuild.rst
+019-rebuild,commit 5dd269e (frozen),3,sign-off (full run; every check passes),+3.4,0,+7.2,,0 (sign-off routing),20692,137284,runs/019-rebuild.rst

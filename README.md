@@ -47,7 +47,10 @@ section 8.
 
 ## Status
 
-STATUS_VERDICT
+The block is signed off: the full `signoff run` on run 019's block ended SIGNOFF PASS
+(`build/signoff-final19`): 28 checks passed, and frozen, antenna, rebuilt, levels and faults had
+nothing to judge; record wrote the run's figures to `runs/signoff.csv` instead of comparing them. The plan's own skew budget
+is still missed (below), and release 1.0 is not signed off.
 
 Run 019 rebuilt the block from detailed placement with the flow of commit `fb029b9`: the clock
 gates placed at their registers' centre and each gate's branch fed onto the registers' mean, the
@@ -82,13 +85,14 @@ Closed:
 - The project's own checks on run 019's block: scan shift through all 8 chains, X after reset,
   SLVT share, floorplan and routed tracks, LEF tracks and placement grid pass; the clock check
   fails on the skew budget only.
-- `.ci/run` passed on a fresh clone of commit `fb029b9` with an empty home folder (25 minutes).
+- `.ci/run` passed on a fresh clone of commit `8059153` with an empty home folder (26 minutes).
 - The per-stage setup slack table (`doc/stage_slack.rst`) and the integration notes for two
   instances (`doc/integration.rst`), from run 019.
 
 Open:
 - own:clock_skew, above.
-- Release 1.0: RELEASE_STATUS
+- Release 1.0: `signoff run --release` was not run, since its bar admits no
+  open item and own:clock_skew is open; release 1.0 is therefore not signed off.
 - OpenROAD's incremental detailed routing flagged 1,750,838 markers by 30% of its first pass on
   the ECO's changed database (run 017), so the ECO stage routes every net again (about an hour).
 - A `make signoff` from an empty build folder was not run for run 019: synthesis, the floorplan
