@@ -99,18 +99,21 @@ finish: route
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/magway_ilf/eco
 ECO_EDIT    ?=
 ECO_REPAIR  ?= 1
+ECO_SPLIT_LIMIT ?=
 
-# The round is redone when the routed database, its script or an edit is new
+# The round is redone when the routed database, its scripts or an edit is new
 eco: finish
 	@mkdir -p $(ECO_RESULTS)
-	@if [ -z "$(ECO_EDIT)" ] && [ "$(ECO_REPAIR)" = 1 ] && [ $(ECO_RESULTS)/6_final.odb -nt $(RESULTS)/6_1_fill.odb ] \
-	    && [ $(ECO_RESULTS)/6_final.odb -nt $(STAGE)/flow/eco.tcl ]; then \
+	@if [ -z "$(ECO_EDIT)$(ECO_SPLIT_LIMIT)" ] && [ "$(ECO_REPAIR)" = 1 ] && [ $(ECO_RESULTS)/6_final.odb -nt $(RESULTS)/6_1_fill.odb ] \
+	    && [ $(ECO_RESULTS)/6_final.odb -nt $(STAGE)/flow/eco.tcl ] \
+	    && [ $(ECO_RESULTS)/6_final.odb -nt $(STAGE)/flow/clock_split.tcl ]; then \
 	  echo "ECO round is up to date"; \
 	else \
 	  cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_routed.odb && \
 	  cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_routed.sdc && \
 	  $(ORFS_ECO) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(STAGE)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	    ECO_REPAIR=$(ECO_REPAIR) $(if $(ECO_EDIT),ECO_EDIT_TCL=$(abspath $(ECO_EDIT))) && \
+	    ECO_REPAIR=$(ECO_REPAIR) $(if $(ECO_EDIT),ECO_EDIT_TCL=$(abspath $(ECO_EDIT))) \
+	    $(if $(ECO_SPLIT_LIMIT),ECO_SPLIT_LIMIT=$(ECO_SPLIT_LIMIT)) && \
 	  $(ORFS_ECO) do-6_report do-gds; \
 	fi
 	@for kind in odb gds def; do \

@@ -127,9 +127,18 @@ The miss below stands in ``signoff/pending`` with its figure.
 
 The skew has come down from 82.2 ps (run 015) through 81.9 ps (run 017) to
 76.8 ps by placing the clock gates at their registers, balancing each gate's
-branch and feeding the two latest free-tree leaves from higher up. The next
-step is the store gate's branch: its second level drives 12 leaf buffers
-over a wire that takes 114 to 116 ps at SS.
+branch and feeding the two latest free-tree leaves from higher up. Run 020
+fed the store gate's late leaves from new branches in the ECO round; another
+of the gate's second-level nets then ended 15 ps later after the second
+routing (78.8 ps) and hold at FF fell to -7.7 ps, so that step is off by
+default (``runs/020-clock-split.rst``). With three attempts missed, the item
+stays open with run 019's figure. What limits it is the store gate's
+second level: its four buffers stand beside the gate's root, their nets run
+up to 220 um to the leaf buffers beside the SRAMs, and the tree builder
+sizes them with clock wires on M5 at placement parasitics, under which the
+gate is not among the latest. A tree built on a clock-wire model close to
+the extracted one, with the second-level buffers spread over the gate's
+column, is the next step.
 
 4 Known Test Weaknesses
 =======================

@@ -67,6 +67,25 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Late leaf buffers
+# ----------------------------------------------------------------------------
+
+# Skew among the clk registers is held to 75 ps at SS on the extracted
+# block. With ECO_SPLIT_LIMIT set (in ps), leaf buffers whose latest
+# register lies more than that after the mean are fed from a new branch
+# (clock_split.tcl). Off by default: in run 020, at 36 ps, the step fed
+# the store gate's far leaves and three leaves of one column-delay entry
+# gate from new branches, but after the second routing another second-level
+# net of the store gate ended 15 ps later than before (skew 78.8 ps against
+# run 019's 76.8 ps), and hold, met at +10.0 ps after repair on the
+# parasitics the session had, read -7.7 ps once extracted: the leaves left
+# on the split net came 29.5 ps earlier at SS.
+if {[info exists ::env(ECO_SPLIT_LIMIT)] && $::env(ECO_SPLIT_LIMIT) ne ""} {
+  source [file join [file dirname [info script]] clock_split.tcl]
+  split_late_leaves $::env(ECO_SPLIT_LIMIT) slow
+}
+
+# ----------------------------------------------------------------------------
 # Clock pins with a slow edge
 # ----------------------------------------------------------------------------
 

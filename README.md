@@ -30,7 +30,7 @@ estimates.
 | SLVT share                           | at most 32% of cells      | 9.4% routed                                | run 019 (`make check-vt`)      |
 | Signal layers                        | M1 to M7, every third M7 track left to the top | no M7 shape on a reserved track in the routed DEF (`make check-routed`, 5,039 M7 shapes) or the LEF view; both instances on a 0.192 um grid in N and FS (`make check-lef-placement`) | run 019 |
 | Power layers                         | M8 and M9                 | M9 straps (pins) and M8 straps along the rows | run 019 (sign-off grid)     |
-| clk skew, functional registers       | at most 75 ps at SS (extracted) | 76.8 ps (371.6 to 448.4 ps); 72.8 ps at FF (run 017: 81.9 ps) | run 019 (`make check-clock`) |
+| clk skew, functional registers       | at most 75 ps at SS (extracted) | 76.8 ps (371.6 to 448.4 ps); 72.8 ps at FF (run 017: 81.9 ps; run 020's attempt: 78.8 ps) | run 019 (`make check-clock`) |
 | Hold buffers                         | budgeted (finding R9)     | 3,205 after the tree, 918 at global route, 75 in the ECO round (run 015: 3,750 and 980; run 017 ECO: 886 and 98) | run 019 |
 | Global routing                       | no overflow before detailed routing | 0 on every layer                 | run 019                        |
 | Detailed routing                     | no violation              | 0 markers (63 minutes on 12 threads, 48.9 GB); the ECO round routed every net again to 0 markers (62 minutes); sign-off routing, drc and lvs pass | run 019 |
@@ -60,10 +60,18 @@ The full `signoff run` on it is `build/signoff-final19`, and `runs/signoff.csv` 
 it. Open in `signoff/pending`, with its figure:
 
 - own:clock_skew: 76.8 ps of skew among the functional clk registers at SS on the routed and
-  extracted block, against the plan's 75 ps (82.2 ps in run 015, 81.9 ps in run 017). The latest
-  registers are the line buffer's `stored` registers behind the store gate, whose second tree
-  level drives 12 leaf buffers over a wire that takes 114 to 116 ps at SS; the earliest are lane
-  0's multiplier registers.
+  extracted block, against the plan's 75 ps. Three attempts have missed it: run 017 (81.9 ps),
+  run 019 (76.8 ps, the best) and run 020 (78.8 ps), so it stays open with run 019's figure.
+  What limits it: the store gate's four second-level buffers stand beside its root, and their
+  nets run up to 220 um to leaf buffers beside the SRAMs (175 ps of slew at the far leaves). The
+  tree builder sizes them with clock wires on M5 at placement parasitics, under which the gate is
+  not among the latest; routed and extracted, its far registers are the latest, and these nets'
+  delay moves by about 15 ps from one routing to the next. Routed, half of all clock wire lies on
+  M2 and M3 and the extraction gives 49.3 ohm/um against the M5 model's 19.3 (run 020's record,
+  section 5): a tree built on a model near the extracted one is the next step. Run 020 fed the late leaves from new
+  branches in the ECO round: those leaves came 35 to 55 ps earlier, but another of the gate's
+  nets ended 15 ps later and hold at FF fell to -7.7 ps, so the step is off by default
+  (`runs/020-clock-split.rst`). The earliest registers are lane 0's multiplier registers.
 
 RTL freeze: the RTL of commit `5dd269e` is frozen. No report since calls for an RTL change.
 
@@ -85,7 +93,8 @@ Closed:
 - The project's own checks on run 019's block: scan shift through all 8 chains, X after reset,
   SLVT share, floorplan and routed tracks, LEF tracks and placement grid pass; the clock check
   fails on the skew budget only.
-- `.ci/run` passed on a fresh clone of commit `8059153` with an empty home folder (26 minutes).
+- `.ci/run` passed on a fresh clone with an empty home folder: commit `8059153` (26 minutes), and
+  the flow and record changes of run 020 on a local clone (25 minutes).
 - The per-stage setup slack table (`doc/stage_slack.rst`) and the integration notes for two
   instances (`doc/integration.rst`), from run 019.
 
@@ -93,6 +102,10 @@ Open:
 - own:clock_skew, above.
 - Release 1.0: `signoff run --release` was not run, since its bar admits no
   open item and own:clock_skew is open; release 1.0 is therefore not signed off.
+- Run 020 (`runs/020-clock-split.rst`): the ECO round with the late-leaf branch step gave 78.8
+  ps of skew and -7.7 ps of hold at FF; the round run again without it rebuilt run 019's block
+  line for line (same skew, same extraction), which the build folder now holds. The full
+  `signoff run` was not repeated on it.
 - OpenROAD's incremental detailed routing flagged 1,750,838 markers by 30% of its first pass on
   the ECO's changed database (run 017), so the ECO stage routes every net again (about an hour).
 - A `make signoff` from an empty build folder was not run for run 019: synthesis, the floorplan
@@ -118,6 +131,8 @@ placed database, and the floorplan and scan check.
 hand-off views, then the whole sign-off and the project's own checks. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
 `make eco`, `make views` and `make model` (regenerates the test vectors from the reference model).
+`make eco ECO_SPLIT_LIMIT=36` runs the ECO round with run 020's late-leaf branch step, which is
+off by default.
 Each stage is redone only when its inputs change, so `make finish` resumes at the first stage
 whose inputs are new. Detailed routing of the block takes about 63 minutes on 12 threads
 (`ROUTE_CORES`) and up to 49 GB of memory, so a machine of 48 GB needs swap for it; the ECO stage
