@@ -100,13 +100,19 @@ ECO_RESULTS := $(ORFS_WORK)/results/asap7/magway_ilf/eco
 ECO_EDIT    ?=
 ECO_REPAIR  ?= 1
 ECO_SPLIT_LIMIT ?=
+# After the round, clock buffers take a faster or slower flavour of the
+# same footprint by their branch's arrival (flow/clock_vt.tcl); 0 skips it
+ECO_CLOCK_VT ?= 1
 
 # The round is redone when the routed database, its scripts or an edit is new
 eco: finish
 	@mkdir -p $(ECO_RESULTS)
-	@if [ -z "$(ECO_EDIT)$(ECO_SPLIT_LIMIT)" ] && [ "$(ECO_REPAIR)" = 1 ] && [ $(ECO_RESULTS)/6_final.odb -nt $(RESULTS)/6_1_fill.odb ] \
+	@if [ -z "$(ECO_EDIT)$(ECO_SPLIT_LIMIT)" ] && [ "$(ECO_REPAIR)" = 1 ] && [ "$(ECO_CLOCK_VT)" = 1 ] \
+	    && [ $(ECO_RESULTS)/6_final.odb -nt $(RESULTS)/6_1_fill.odb ] \
 	    && [ $(ECO_RESULTS)/6_final.odb -nt $(STAGE)/flow/eco.tcl ] \
-	    && [ $(ECO_RESULTS)/6_final.odb -nt $(STAGE)/flow/clock_split.tcl ]; then \
+	    && [ $(ECO_RESULTS)/6_final.odb -nt $(STAGE)/flow/clock_split.tcl ] \
+	    && [ $(ECO_RESULTS)/6_final.odb -nt $(STAGE)/flow/clock_vt.tcl ] \
+	    && [ $(ECO_RESULTS)/6_final.odb -nt $(STAGE)/flow/eco_clock_vt.tcl ]; then \
 	  echo "ECO round is up to date"; \
 	else \
 	  cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_routed.odb && \
@@ -114,6 +120,9 @@ eco: finish
 	  $(ORFS_ECO) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(STAGE)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	    ECO_REPAIR=$(ECO_REPAIR) $(if $(ECO_EDIT),ECO_EDIT_TCL=$(abspath $(ECO_EDIT))) \
 	    $(if $(ECO_SPLIT_LIMIT),ECO_SPLIT_LIMIT=$(ECO_SPLIT_LIMIT)) && \
+	  if [ "$(ECO_CLOCK_VT)" = 1 ]; then \
+	    $(ORFS_ECO) NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(STAGE)/flow/eco_clock_vt.tcl RUN_LOG_NAME_STEM=7_eco_clock_vt; \
+	  fi && \
 	  $(ORFS_ECO) do-6_report do-gds; \
 	fi
 	@for kind in odb gds def; do \

@@ -37,19 +37,19 @@ utl::info FLW 984 "ECO: $renamed nets named after ports they do not reach rename
 # One extraction read into each corner: extracted once in a session of two
 # corners, the fast corner kept no parasitics and read hold 50 ps short of
 # sign-off's on the scan-in ports
-proc extract_both_corners {} {
-  set spef $::env(RESULTS_DIR)/6_0_extracted.spef
+# The SPEF is kept: the clock flavour step after the round (eco_clock_vt.tcl)
+# reads the closing one.
+proc extract_both_corners {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
-  file delete $spef
   report_wns -digits 1
   report_tns -digits 1
   report_worst_slack -min -digits 1
 }
-extract_both_corners
+extract_both_corners $::env(RESULTS_DIR)/6_0_routed.spef
 
 # ----------------------------------------------------------------------------
 # Edit and repair
@@ -197,6 +197,7 @@ if {$rerouted == 0 && $added == 0} {
   utl::info FLW 983 "ECO: no net changed, the routed database stands"
   file copy -force $::env(RESULTS_DIR)/6_0_routed.odb $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_0_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  file copy -force $::env(RESULTS_DIR)/6_0_routed.spef $::env(RESULTS_DIR)/6_1_fill.spef
 } else {
   global_route -end_incremental -allow_congestion
   orfs_write_db $::env(RESULTS_DIR)/6_0_repaired.odb
@@ -215,5 +216,5 @@ if {$rerouted == 0 && $added == 0} {
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
-  extract_both_corners
+  extract_both_corners $::env(RESULTS_DIR)/6_1_fill.spef
 }
