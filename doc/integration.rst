@@ -10,12 +10,15 @@ The decoder top instantiates Magway-ILF twice, once for each filter slice.
 Both instances use the same GDS, LEF, Liberty, netlist, SPEF and SDC views.
 This document gives what the top level must provide and what it can rely on.
 
-The views and the clock figures below come from run 019
-(``runs/019-rebuild.rst``), the block rebuilt from detailed placement with
-the flow of commit ``fb029b9`` (RTL of commit ``5dd269e``, frozen) after one
-round of the ECO stage, and signed off in full. Pins and supplies are those
-of run 015's floorplan, which run 019 kept. The one open item, the clock
-skew against the plan's own budget, is in ``signoff/pending``.
+The views and the clock figures below come from run 021
+(``runs/021-clock-vt.rst``): the block of run 019 (``runs/019-rebuild.rst``),
+rebuilt from detailed placement with the flow of commit ``fb029b9`` (RTL of
+commit ``5dd269e``, frozen), after the ECO round and the clock flavour step
+of commit ``1811306``, which gave two clock buffers another threshold-voltage
+flavour on the routed block and changed no wire. Pins and supplies are those
+of run 015's floorplan, which runs 019 and 021 kept. Figures that no step
+after detailed routing changes (scan chains, IR drop) are run 019's, and
+say so.
 
 1 Picture Delivery
 ==================
@@ -120,7 +123,7 @@ instance's origin, and no y puts both layers on the default tracks.
 ``make check-lef-placement`` reads the LEF view and checks both orientations
 at the first two points of the grid. The make variables
 ``TOP_TRACK_ORIGIN``, ``TOP_TRACK_PITCH``, ``INSTANCE_X``, ``INSTANCE_STEP``
-and ``INSTANCE_ORIENT`` describe another top level. On the LEF of run 019 the
+and ``INSTANCE_ORIENT`` describe another top level. On the LEF of run 021 the
 check passes, with 1,647 reserved tracks on top tracks in each orientation
 and none of the block's 24,141 M7 shapes within spacing of a top track. It
 fails with ``INSTANCE_X=0.064``, one M7 track off the grid.
@@ -135,7 +138,7 @@ and the gaps between them on M1 to M9 are not free for the top. The top
 therefore places routing blockages over each instance on M1 to M8, on M9
 beside the pin straps, and on M7 between the reserved tracks.
 
-The routed DEF of run 019 has no M7 shape on a reserved track
+The routed DEF of run 021 has no M7 shape on a reserved track
 (``make check-routed``, 5,039 M7 wires and vias).
 
 4 Clocks
@@ -151,17 +154,17 @@ each clock pin as a sink whose insertion delay is the mean below, at each
 corner.
 
 The figures were measured by ``make check-clock`` on the routed database of
-run 019 (``final.odb``) with its extracted parasitics, one SPEF view a
+run 021 (``final.odb``) with its extracted parasitics, one SPEF view a
 corner (``views/magway_ilf.slow.spef`` and ``magway_ilf.fast.spef``). The
 two views rest on one set of extraction rules.
 
-.. table:: Clock insertion delay at the registers (run 019, routed, extracted)
+.. table:: Clock insertion delay at the registers (run 021, routed, extracted)
 
    ========  ======  ========  =========  ========  =========  =========
    Clock     Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Registers
    ========  ======  ========  =========  ========  =========  =========
-   ``clk``   SS      371.6     402.3      448.4     76.8       21,001
-   ``clk``   FF      234.6     261.6      307.5     72.8       21,001
+   ``clk``   SS      376.5     402.8      441.8     65.3       21,001
+   ``clk``   FF      236.2     261.8      307.5     71.2       21,001
    ``hclk``  SS      122.1     124.1      133.6     11.5       210
    ``hclk``  FF      73.5      75.5       83.5      10.0       210
    ========  ======  ========  =========  ========  =========  =========
@@ -170,23 +173,23 @@ The clock pins of the six SRAMs are scheduled ahead of the registers around
 them, so that the SRAM inputs get their hold time. Their lead on the ``clk``
 register mean, from the same run and check, is given below.
 
-.. table:: SRAM clock lead on the ``clk`` register mean (run 019, routed, extracted)
+.. table:: SRAM clock lead on the ``clk`` register mean (run 021, routed, extracted)
 
    =======================  =======  =======
    SRAM                     SS (ps)  FF (ps)
    =======================  =======  =======
-   ``u_coef.u_sram``        72.9     46.9
-   ``u_lb_chroma0.u_sram``  76.6     50.9
-   ``u_lb_chroma1.u_sram``  124.8    76.5
-   ``u_lb_luma0.u_sram``    129.3    78.8
-   ``u_lb_luma1.u_sram``    83.0     51.5
-   ``u_lb_luma2.u_sram``    135.8    83.3
+   ``u_coef.u_sram``        73.4     47.0
+   ``u_lb_chroma0.u_sram``  77.0     51.1
+   ``u_lb_chroma1.u_sram``  125.2    76.6
+   ``u_lb_luma0.u_sram``    129.8    79.0
+   ``u_lb_luma1.u_sram``    83.4     51.7
+   ``u_lb_luma2.u_sram``    136.2    83.5
    =======================  =======  =======
 
-The Liberty views of run 019 also carry clock-tree-path arcs on both clock
+The Liberty views of run 021 also carry clock-tree-path arcs on both clock
 pins, written by the timing-model generator. They do not agree with the
-table above (``clk`` at SS from 125.9 ps on the minimum arc to 329.6 ps on
-the maximum arc; at FF from 77.1 to 179.2 ps). A top-level tree that balances on those arcs
+table above (``clk`` at SS from 125.9 ps on the minimum arc to 293.8 ps on
+the maximum arc; at FF from 77.1 to 174.8 ps). A top-level tree that balances on those arcs
 must be checked against the table until the two are reconciled.
 
 4.2 Uncertainty and Derates
@@ -277,11 +280,11 @@ specified in :doc:`interface` section 6.
 
 Every register of the block is on one of 8 scan chains, and no chain crosses
 a clock domain. In mode ``shift`` both clocks run at 10 ns from their pins,
-and ``test_mode`` opens every clock gate. The chains of run 019, as the
+and ``test_mode`` opens every clock gate. The chains of run 021, as the
 project's routed check (``make check-routed``) traced them in its final
 database, are listed below.
 
-.. table:: Scan chains (run 019)
+.. table:: Scan chains (run 021)
 
    =========  =======  ===========  ==================================
    Chain      Clock    Registers    Ports
@@ -326,11 +329,11 @@ point, so the top connects every strap of both nets.
 
 The specification's limit of 3% of the supply on each rail covers the drop
 in the block and in the top grid together, since the two add. The block's
-share, from the sign-off IR check of run 019 at the workload's power, is
+share, from the sign-off IR check of run 021 at the workload's power, is
 given below with what is left for the top. Each instance draws 82.4 mW at
-that workload (run 019, estimate).
+that workload (run 021, estimate).
 
-.. table:: Static IR drop per rail (run 019, estimates)
+.. table:: Static IR drop per rail (run 021, estimates)
 
    =====  =================  =====  ==================
    Rail   Block              Limit  Left for the top
@@ -339,7 +342,7 @@ that workload (run 019, estimate).
    VSS    2.77% (19.4 mV)    3%     0.23%
    =====  =================  =====  ==================
 
-The block's VSS share rose from 1.53% in run 015 to 2.77% in run 019 with
+The block's VSS share rose from 1.53% in run 015 to 2.77% in run 019 (and run 021) with
 the same grid; the cause has not been traced. The
 0.23% left on VSS is less than a top grid can be expected to hold, so the
 VSS figure is to be read again on the top's own grid and sources before the

@@ -8,12 +8,14 @@ Magway-ILF Release 1.0
 
 Release 1.0 hands the Magway-ILF block to chip integration for both filter
 slices. It holds the RTL of commit ``5dd269e`` (frozen) and the layout of
-run 019, which was built with the flow of commit ``fb029b9``: detailed
-placement to GDS, one round of the scripted ECO stage and the hand-off
-views (``runs/019-rebuild.rst``). The block is signed off:
-its full ``signoff run`` ended SIGNOFF PASS. The plan's own budget for the
-clock skew is still missed by 1.8 ps (section 3), so the release bars,
-which admit no open item, were not run, and release 1.0 is not signed off.
+run 021: run 019's block, built with the flow of commit ``fb029b9`` from
+detailed placement to GDS (``runs/019-rebuild.rst``), with the scripted ECO
+round run again and the clock flavour step of commit ``1811306`` after it,
+then the hand-off views (``runs/021-clock-vt.rst``). The block is signed
+off: its full ``signoff run`` ended SIGNOFF PASS, nothing is open, and
+``signoff run --release`` ended SIGNOFF PASS with the release bars. Both
+runs were made from the checkout of commit ``1811306`` on the build folder
+that holds run 021's block, not from an empty build folder (section 3).
 
 1 Contents
 ==========
@@ -46,10 +48,10 @@ top level uses the two mode files.
 
 ``make views`` writes the hand-off views into the ``views`` folder of the
 build. They are built from the checkout and are not kept in the repository.
-The views of run 019 are listed below. The slow corner is SS, 0.63 V, 100 C
+The views of run 021 are listed below. The slow corner is SS, 0.63 V, 100 C
 and the fast corner is FF.
 
-.. table:: Hand-off views of run 019
+.. table:: Hand-off views of run 021
 
    =========  =============================  ==============================================
    View       File                           Content
@@ -65,80 +67,73 @@ and the fast corner is FF.
               ``magway_ilf.shift.sdc``
    =========  =============================  ==============================================
 
-The views of run 019 are written from the ECO round's database, one corner
-a session. The SRAMs have typical-only timing views, so the Liberty arcs
+The views of run 021 are written from the database that the ECO round and
+its clock flavour step saved, one corner a session. The SRAMs have typical-only timing views, so the Liberty arcs
 that pass through them are estimates.
 
 2 Verdict
 =========
 
-The full ``signoff run`` on run 019's block (``build/signoff-final19``)
-ended SIGNOFF PASS: every check passed, and antenna (the kit has no antenna
-rules), frozen, rebuilt, levels and faults had nothing to judge, and
-record wrote the run's 15 figures to ``runs/signoff.csv`` instead of
-comparing them.
+The full ``signoff run`` on run 021's block (``build/signoff-final21``)
+ended SIGNOFF PASS: 29 checks passed, and antenna (the kit has no antenna
+rules), frozen, rebuilt, levels and faults had nothing to judge. Its record
+check compared the run's 17 figures with ``runs/signoff.csv``, which was
+recorded from run 019, and passed; only setup slack moved (+1.6 ps against
++3.4 ps). ``signoff run --release`` on the same block
+(``build/signoff-release21``) ran every check and the release bars and
+ended SIGNOFF PASS with the same figures.
 
 The main figures of the release are given below, each with the run that
 measured it.
 
 .. table:: Main figures
 
-   ==================================  ============================  ========================
-   Figure                              Value                         Run
-   ==================================  ============================  ========================
-   Throughput (workload run)           3.163 Gsample/s               sign-off bench
-   Latency, window register to east    8 cycles for every beat       run 016 (latency proof)
-   Bench coverage                      99.8% lines, 99.6% branches   sign-off coverage
-   Mutants caught                      29 of 30, 19 of 20 control    sign-off mutants
-   Setup at SS, worst                  +3.4 ps                       run 019 (sign-off slack)
-   Hold at FF, worst                   +7.2 ps                       run 019 (sign-off slack)
-   Synthesized cells                   124,026                       run 015
-   Standard cells, routed              137,284 (fill and taps aside) run 019
-   Die                                 316.224 x 213.840 um          run 019
-   Static IR drop (estimate)           2.06% VDD, 2.77% VSS          run 019 (sign-off ir)
-   Power at the workload (estimate)    82.4 mW                       run 019 (sign-off power)
-   SLVT share                          9.4%                          run 019 (``check-vt``)
-   clk skew, SS, extracted             76.8 ps (budget 75 ps)        run 019 (``check-clock``)
-   ==================================  ============================  ========================
+   ==================================  =============================  ========================
+   Figure                              Value                          Run
+   ==================================  =============================  ========================
+   Throughput (workload run)           3.163 Gsample/s                sign-off bench
+   Latency, window register to east    8 cycles for every beat        run 016 (latency proof)
+   Bench coverage                      99.8% lines, 99.6% branches    sign-off coverage
+   Mutants caught                      29 of 30, 19 of 20 control     sign-off mutants
+   Setup at SS, worst                  +1.6 ps                        run 021 (sign-off slack)
+   Hold at FF, worst                   +7.2 ps                        run 021 (sign-off slack)
+   Synthesized cells                   124,026                        run 015
+   Standard cells, routed              137,284 (fill and taps aside)  run 021
+   Die                                 316.224 x 213.840 um           run 021
+   Static IR drop (estimate)           2.06% VDD, 2.77% VSS           run 021 (sign-off ir)
+   Power at the workload (estimate)    82.4 mW                        run 021 (sign-off power)
+   SLVT share                          9.4%                           run 021 (``check-vt``)
+   clk skew, SS, extracted             65.3 ps (budget 75 ps)         run 021 (``check-clock``)
+   ==================================  =============================  ========================
 
 The IR drop and power rest on the SRAMs' typical-only models and are
 estimates. The VSS drop leaves 0.23% of the 3% limit to the top grid
-(:doc:`integration` section 8.2). Of the project's own checks on the routed
-block, the scan shift, four-state reset, threshold-voltage, routed track,
-LEF track and LEF placement checks pass; the clock check fails its 75 ps
-skew budget at 76.8 ps.
+(:doc:`integration` section 8.2). All of the project's own checks pass on the
+routed block: scan shift, four-state reset, threshold voltage, clock tree
+and skew, routed tracks, LEF tracks and LEF placement.
 
 3 Open Items
 ============
 
-The miss below stands in ``signoff/pending`` with its figure.
+``signoff/pending`` is empty. The last item, the plan's 75 ps budget for
+clk skew, came down from 82.2 ps (run 015) through 81.9 ps (run 017) and
+76.8 ps (run 019) to 65.3 ps in run 021. Run 020's attempt (late leaves fed
+from new branches in the ECO round) read 78.8 ps and -7.7 ps of hold at FF,
+and its step stays off by default (``runs/020-clock-split.rst``). Run 021
+gave the store gate's second-level buffer an SLVT flavour and one
+free-tree buffer at the early end an RVT flavour of the same footprint, on
+the routed block, with no change to any wire.
 
-.. table:: Open items of run 019
+What was not done for this release:
 
-   ====================  =====================================================  ==============
-   Item                  Figure                                                 Found by
-   ====================  =====================================================  ==============
-   Clock skew            76.8 ps among the clk registers at SS on the           ``make
-                         extracted layout (371.6 to 448.4 ps), against 75 ps.   check-clock``
-                         The latest are the line buffer's ``stored``
-                         registers behind the store gate; the earliest lane
-                         0's multiplier registers
-   ====================  =====================================================  ==============
-
-The skew has come down from 82.2 ps (run 015) through 81.9 ps (run 017) to
-76.8 ps by placing the clock gates at their registers, balancing each gate's
-branch and feeding the two latest free-tree leaves from higher up. Run 020
-fed the store gate's late leaves from new branches in the ECO round; another
-of the gate's second-level nets then ended 15 ps later after the second
-routing (78.8 ps) and hold at FF fell to -7.7 ps, so that step is off by
-default (``runs/020-clock-split.rst``). With three attempts missed, the item
-stays open with run 019's figure. What limits it is the store gate's
-second level: its four buffers stand beside the gate's root, their nets run
-up to 220 um to the leaf buffers beside the SRAMs, and the tree builder
-sizes them with clock wires on M5 at placement parasitics, under which the
-gate is not among the latest. A tree built on a clock-wire model close to
-the extracted one, with the second-level buffers spread over the gate's
-column, is the next step.
+* ``make signoff`` from an empty build folder has not run to its end. A
+  fresh clone of commit ``5a598f1`` (the same flow inputs up to detailed
+  routing) rebuilt synthesis to global routing: the netlist equal apart
+  from source-path attributes, the floorplan, placement and clock-tree
+  databases byte for byte equal to run 019's, and the global-route log
+  equal line for line apart from run times. It was stopped there.
+* Setup at SS is met by +1.6 ps, on the input ``ctu_in_valid`` to the CTU
+  skid buffer's ready register, whose budget counts from the register mean.
 
 4 Known Test Weaknesses
 =======================
@@ -189,9 +184,9 @@ The two checks together cover the rule only while every synchronizer is a
 4.3 RTL Comparison
 ------------------
 
-The rtl check of sign-off passes, but 8,378 of its 65,388 compare points
-rest on 64 random runs of 20,000 cycles rather than on a proof. These are
-the points behind the registers that synthesis merges, moves or re-encodes,
-which the sign-off configuration lists under ``[[retimed]]``. Of these, 1,512
-never changed in those runs, the output bit ``pix_out_data[96]`` among them,
+The rtl check of sign-off passes, but 8,430 of its 65,409 compare points
+(run 021's sign-off) rest on 20,000 random cycles rather than on a proof.
+These are the points behind the registers that synthesis merges, moves or
+re-encodes, which the sign-off configuration lists under ``[[retimed]]``.
+Of these, 1,505 never changed in those cycles, the output bit ``pix_out_data[96]`` among them,
 so the comparison says nothing about them.

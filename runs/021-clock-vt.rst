@@ -34,13 +34,13 @@ and taken against their own register mean.
 
 .. table:: Placement estimates of the clk register arrivals against the extraction, run 019, SS
 
-   ==========================================  ==============  ==================  =============================
+   ==========================================  ==============  ===================  =============================
    Clock-wire model                            Estimated skew  Spread of the error  Error by leaf net, mean
-   ==========================================  ==============  ==================  =============================
-   M5, 19.3 Ohm/um, 0.172 fF/um (the flow's)   72.0 ps         11.0 ps             -18.1 to +32.4 ps
-   Platform, 51.4 Ohm/um, 0.145 fF/um          146.7 ps        20.8 ps             -79.7 to +50.0 ps
-   Extracted mean, 49.3 Ohm/um, 0.170 fF/um    170.0 ps        22.5 ps             -100.0 to +52.1 ps
-   ==========================================  ==============  ==================  =============================
+   ==========================================  ==============  ===================  =============================
+   M5, 19.3 Ohm/um, 0.172 fF/um (the flow's)   72.0 ps         11.0 ps              -18.1 to +32.4 ps
+   Platform, 51.4 Ohm/um, 0.145 fF/um          146.7 ps        20.8 ps              -79.7 to +50.0 ps
+   Extracted mean, 49.3 Ohm/um, 0.170 fF/um    170.0 ps        22.5 ps              -100.0 to +52.1 ps
+   ==========================================  ==============  ===================  =============================
 
 The extraction skew is 76.8 ps. The spread is the standard deviation of
 each register's error over the 21,001 registers. The M5 model is the
@@ -139,4 +139,102 @@ one round (FLW-0994, FLW-0995).
 3 Result
 ========
 
-RESULTS
+3.1 The ECO Round and the Step
+------------------------------
+
+``make views`` on the build folder of run 019 ran the ECO round again (the
+round's script had changed), then the new step, the report, GDS and the
+views. The round read what run 019's round read and did what it did: -6.0
+ps of setup and -12.2 ps of hold at the routed block's extraction, three
+clock pins given a buffer (FLW-0987), 75 hold buffers, 561 instances added,
+1,162 nets touched, every net routed again to 0 markers in 55 minutes on 12
+threads (peak 47.8 GB), and after the closing extraction the same 76.8 ps,
++3.37 ps and +7.24 ps that run 019's block reads. The step then logged:
+
+.. code-block:: text
+
+   [INFO FLW-0995] clock vt round 1: clk skew 76.8 ps at slow (371.6 to 448.4 ps, mean 402.3 ps), setup 3.37 ps (slow), hold 7.24 ps (fast)
+   [INFO FLW-0994] clock vt: clkbuf_2_2_0_u_linebuf.stored_clock BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_SL (its registers 418.0 to 448.4 ps)
+   [INFO FLW-0994] clock vt: clkbuf_2_0_1_clk_regs BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_R (its registers 371.6 to 391.7 ps)
+   [INFO FLW-0995] clock vt round 2: clk skew 65.3 ps at slow (376.5 to 441.8 ps, mean 402.8 ps), setup 2.01 ps (slow), hold 7.24 ps (fast)
+   [INFO FLW-0999] clock vt: 2 clock buffers changed flavour
+
+3.2 Checks
+----------
+
+``make check-clock`` on the saved database with the views' SPEF passes:
+
+.. code-block:: text
+
+   clk   slow      376.5     402.8     441.8      65.3   21001
+   clk   fast      236.2     261.8     307.5      71.2   21001
+   hclk  slow      122.1     124.1     133.6      11.5     210
+   hclk  fast       73.5      75.5      83.5      10.0     210
+   clk functional registers at slow: 21001, 376.5 to 441.8 ps, skew 65.3 ps (budget 75.0 ps)
+
+The SRAM clocks lead the register mean by 73.4 to 136.2 ps at SS and 47.0
+to 83.5 ps at FF. ``make check-routed``, ``check-scan`` (8 chains of 21,211
+registers), ``check-x``, ``check-vt`` (SLVT 9.4% of 137,284 cells) and
+``check-lef-placement`` pass on the same database. ``make stage-slack
+STAGE_RUN=021`` wrote ``doc/stage_slack.rst``: stage 2 is now the tightest
+at +2.6 ps (``stage2_magnitude_b[4]`` of lane 0, whose launch registers lie
+under the slower ``clkbuf_2_0_1``).
+
+3.3 Sign-off
+------------
+
+The full ``signoff run`` (``build/signoff-final21``) ended
+``SIGNOFF PASS magway_ilf: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`` in 94 minutes, run beside the release run, a
+global-route stage and the project's checks. Its worst setup is +1.56 ps at
+SS in mode ``func``, on ``ctu_in_valid`` to
+``u_input.u_ctu_skid.in_ready``, a port path whose budget counts from the
+register mean (trial B of section 2.2 read +2.25 ps on it); hold at FF is
++7.24 ps. IR drop reads 2.06% on VDD and 2.77% on VSS, and power 82.4 mW
+(estimates). The record check compared the 17 figures with
+``runs/signoff.csv``, recorded from run 019, and passed; the file was not
+written again. ``signoff run --release`` on the same block
+(``build/signoff-release21``), with ``signoff/pending`` empty, ended SIGNOFF
+PASS with the same figures.
+
+4 Before and After
+==================
+
+.. table:: Run 019 against run 021, routed and extracted
+
+   ================================  =====================  =====================
+   Figure                            Run 019                Run 021
+   ================================  =====================  =====================
+   clk skew, SS                      76.8 ps                65.3 ps
+   clk skew, FF                      72.8 ps                71.2 ps
+   Setup at SS, sign-off             +3.4 ps                +1.6 ps
+   Hold at FF, sign-off              +7.2 ps                +7.2 ps
+   BUFx24 on clock nets              L 2,036, SL 1          L 2,034, R 1, SL 2
+   Standard cells                    137,284                137,284
+   Sign-off verdict                  SIGNOFF PASS           SIGNOFF PASS, release
+                                                            bars passed
+   ================================  =====================  =====================
+
+5 Reproduction from an Empty Build Folder
+=========================================
+
+Beside this run, a fresh clone of commit ``5a598f1`` (the flow inputs of
+run 019 up to detailed routing) was built in an empty build folder with
+``make place``, ``make cts`` and the global-route step of the flow, at the
+thread counts of run 019 (8, and 12 for global routing). Synthesis gave the
+same netlist apart from the source paths in its ``src`` attributes. The
+databases of the floorplan, global placement, resizing, detailed placement
+and the clock tree have the same SHA-1 as run 019's. The global-route
+stage's log equals run 019's line for line apart from run times (the same
+repairs and 918 hold buffers), but its database differs in bytes; the
+difference was not traced. Detailed routing and the stages after it were
+not run from the empty folder, to keep the sign-off runs clear of its 49
+GB.
+
+6 Next
+======
+
+Setup at SS has 1.6 ps left, on a port path; the ECO round's setup margin
+of 10 ps is taken before the step, which then spends part of it. A setup
+floor for the step of a few picoseconds above zero, and a repair of the
+port path at global route, would keep more of it.
