@@ -227,9 +227,10 @@ databases of the floorplan, global placement, resizing, detailed placement
 and the clock tree have the same SHA-1 as run 019's. The global-route
 stage's log equals run 019's line for line apart from run times (the same
 repairs and 918 hold buffers), but its database differs in bytes; the
-difference was not traced. Detailed routing and the stages after it were
-not run from the empty folder, to keep the sign-off runs clear of its 49
-GB.
+difference was not traced. Detailed routing was held back until the sign-off
+runs had ended, to keep them clear of its 49 GB; started then, it had not
+finished when this record was committed, and the stages after it were not
+run from the empty folder.
 
 6 Next
 ======

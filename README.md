@@ -106,9 +106,10 @@ Closed:
   folder (about 36 minutes).
 
 Open:
-- A `make signoff` from an empty build folder has not run to its end: the reproduction above was
-  stopped after global routing, so detailed routing, the ECO round, the views and the sign-off run
-  from an empty folder remain to be shown.
+- A `make signoff` from an empty build folder has not run to its end: the reproduction above
+  reached global routing; its detailed routing was started last and had not finished when this
+  commit was made, so detailed routing, the ECO round, the views and the sign-off run from an empty
+  folder remain to be shown.
 - Run 020's late-leaf branch step (`runs/020-clock-split.rst`) stays off by default: it gave 78.8
   ps of skew and -7.7 ps of hold at FF.
 - OpenROAD's incremental detailed routing flagged 1,750,838 markers by 30% of its first pass on
