@@ -231,6 +231,19 @@ ci: ci-signoff
 
 -include flow/checks.mk
 
+# Mutant proofs
+# The two mutants that survive the testbench, each in a miter with the
+# original unit. The tasks marked 'expect fail' show each proof failing on a
+# weaker property or a mutant that the testbench catches.
+FORMAL := build/formal/mutants
+
+.PHONY: formal-mutants
+
+formal-mutants:
+	sby -f -j 2 --prefix $(FORMAL)/m24 formal/mutants/m24.sby
+	sby -f -j 2 --prefix $(FORMAL)/m106 formal/mutants/m106.sby
+	sby -f -j 2 --prefix $(FORMAL)/stream formal/mutants/stream.sby
+
 # ----------------------------------------------------------------------------
 # README picture (needs Debian's xvfb)
 # ----------------------------------------------------------------------------

@@ -157,9 +157,41 @@ port-level stimulus was found that catches either of them.
                                                                 and whose stored words no filter reads
    ======  ===================================================  ================================================
 
-Both arguments rest on reading the RTL and on comparing every output port,
-cycle by cycle, of the design and of each mutant over all 12 testbench runs,
-which showed no difference. Neither is a formal proof.
+Every output port of the design and of each mutant was compared cycle by
+cycle over all 12 testbench runs, with no difference. Each mutant was then
+put in a miter with the original unit, both from reset, and the outputs were
+proven equal by k-induction with SymbiYosys (``make formal-mutants``, files
+in ``formal/mutants``). The proofs stop short of the block's ports, so the
+rest of each argument still rests on reading the RTL.
+
+.. table:: Mutant proofs
+
+   ======  =======================  =================================================  ==============================================
+   Mutant  Miter                    Proven equal                                       Assumed or left unproven
+   ======  =======================  =================================================  ==============================================
+   24      Class queue alone        ``read_valid`` in every cycle, ``read_data``       None beyond reset in the first cycle
+                                    while ``read_valid`` is high
+   24      Class queue with the     Store enable, write and address, ``record_ready``  Functional mode, configuration held, same
+           coefficient fetch        and ``grp_valid`` in every cycle, ``grp_data``     power-up state in both copies. The window's
+                                    while ``grp_valid`` is high                        group registers load ``grp_data`` whether it
+                                                                                       is valid or not, and nothing after the
+                                                                                       coefficient fetch is proven
+   106     SAO ahead                Every output in every cycle except                 Beats alternate first and second from reset
+                                    ``arrive_data`` of the first and last dealt        (proven against the input unit by
+                                    column of a band                                   ``stream.sby``). That the line buffer stores
+                                                                                       no discarded chroma column, and that no filter
+                                                                                       reads a stored luma band-edge word, is not
+                                                                                       proven
+   ======  =======================  =================================================  ==============================================
+
+Each proof fails on a bad input, in a task that expects the failure. Mutant
+24's queue miter fails one cycle after reset when ``read_data`` is compared
+while ``read_valid`` is low, and at step 5 when entry 0's reset term is
+stuck at 1 instead. Mutant 106's miter fails at step 13 without the band-edge
+exception, and at step 11 on mutant 92, which the testbench catches. The
+stream proof fails at step 9 with its reset case removed. With
+``test_mode`` left free, the induction of the second mutant-24 miter does
+not close, so that miter holds functional mode.
 
 4.2 Synchronizer Rule of the Floorplan Check
 --------------------------------------------
