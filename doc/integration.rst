@@ -19,6 +19,10 @@ flavour on the routed block and changed no wire. Pins and supplies are those
 of run 015's floorplan, which runs 019 and 021 kept. Figures that no step
 after detailed routing changes (scan chains, IR drop) are run 019's, and
 say so.
+Run 022 (``runs/022-empty-folder.rst``) built the same block again with
+``make signoff`` from an empty build folder, and every figure in this
+document read the same there, so each holds for the released views of run
+022.
 
 1 Picture Delivery
 ==================
@@ -342,8 +346,30 @@ that workload (run 021, estimate).
    VSS    2.77% (19.4 mV)    3%     0.23%
    =====  =================  =====  ==================
 
-The block's VSS share rose from 1.53% in run 015 to 2.77% in run 019 (and run 021) with
-the same grid; the cause has not been traced. The
+The block's VSS share rose from 1.53% in run 015 to 2.77% in run 019 (and
+runs 021 and 022) with the same grid. Both worst points lie at the west end of
+a row segment in a channel between SRAM columns, under one of the buffers
+that the clock-tree stage strings towards each SRAM clock pin
+(``flow/clock_repair.tcl``). The voltage files
+of run 022's IR check show the path, as given below.
+
+.. table:: Worst IR-drop points (run 022, estimates)
+
+   =====  ==========================  ==================  ====================  ==================
+   Rail   Buffer at the worst point   Row segment         Drop at the buffer    Nearest grid tap
+   =====  ==========================  ==================  ====================  ==================
+   VSS    ``sram_clock_u_coef_u_``    x 90.7 to 107.1 um  19.4 mV               6.6 mV, from
+          ``sram_0`` and ``sram_``    at y 81.0 um                              x 99.4 um
+          ``clock_u_lb_chroma0_u_``
+          ``sram_0``
+   VDD    ``sram_clock_u_lb_luma0_``  x 37.5 to 53.4 um   14.4 mV               5.5 mV, at
+          ``u_sram_2``                at y 156.9 um                             x 46.5 um
+   =====  ==========================  ==================  ====================  ==================
+
+Along the M1 rail from the tap to the buffer the drop rises by 12.8 mV on
+VSS and 8.9 mV on VDD over about 8 um. Every other row in the VSS channel
+stays at or below 10.0 mV. The next layout would place these buffers away
+from the segments' open ends or add a grid tap there. The
 0.23% left on VSS is less than a top grid can be expected to hold, so the
 VSS figure is to be read again on the top's own grid and sources before the
 two drops are taken as meeting the limit together.

@@ -8,14 +8,14 @@ Magway-ILF Release 1.0
 
 Release 1.0 hands the Magway-ILF block to chip integration for both filter
 slices. It holds the RTL of commit ``5dd269e`` (frozen) and the layout of
-run 021: run 019's block, built with the flow of commit ``fb029b9`` from
-detailed placement to GDS (``runs/019-rebuild.rst``), with the scripted ECO
-round run again and the clock flavour step of commit ``1811306`` after it,
-then the hand-off views (``runs/021-clock-vt.rst``). The block is signed
-off: its full ``signoff run`` ended SIGNOFF PASS, nothing is open, and
-``signoff run --release`` ended SIGNOFF PASS with the release bars. Both
-runs were made from the checkout of commit ``1811306`` on the build folder
-that holds run 021's block, not from an empty build folder (section 3).
+run 022, which ``make signoff`` built from an empty build folder on a
+checkout of commit ``fadad19``, with the flow of commit ``1811306``
+(``runs/022-empty-folder.rst``). That flow is the closure flow of run 019
+(``runs/019-rebuild.rst``) with the clock flavour step of run 021 after
+the ECO round (``runs/021-clock-vt.rst``), and run 022's block reads run
+021's figures exactly. The block is signed off: the full ``signoff run``
+of ``make signoff`` ended SIGNOFF PASS, nothing is open, and ``signoff run
+--release`` on the same block ended SIGNOFF PASS with the release bars.
 
 1 Contents
 ==========
@@ -48,10 +48,10 @@ top level uses the two mode files.
 
 ``make views`` writes the hand-off views into the ``views`` folder of the
 build. They are built from the checkout and are not kept in the repository.
-The views of run 021 are listed below. The slow corner is SS, 0.63 V, 100 C
+The views of run 022 are listed below. The slow corner is SS, 0.63 V, 100 C
 and the fast corner is FF.
 
-.. table:: Hand-off views of run 021
+.. table:: Hand-off views of run 022
 
    =========  =============================  ==============================================
    View       File                           Content
@@ -67,21 +67,23 @@ and the fast corner is FF.
               ``magway_ilf.shift.sdc``
    =========  =============================  ==============================================
 
-The views of run 021 are written from the database that the ECO round and
-its clock flavour step saved, one corner a session. The SRAMs have typical-only timing views, so the Liberty arcs
-that pass through them are estimates.
+The views are written from the database that the ECO round and its clock
+flavour step saved, one corner a session. The SRAMs have typical-only timing
+views, so the Liberty arcs that pass through them are estimates.
 
 2 Verdict
 =========
 
-The full ``signoff run`` on run 021's block (``build/signoff-final21``)
-ended SIGNOFF PASS: 29 checks passed, and antenna (the kit has no antenna
-rules), frozen, rebuilt, levels and faults had nothing to judge. Its record
-check compared the run's 17 figures with ``runs/signoff.csv``, which was
-recorded from run 019, and passed; only setup slack moved (+1.6 ps against
-+3.4 ps). ``signoff run --release`` on the same block
-(``build/signoff-release21``) ran every check and the release bars and
-ended SIGNOFF PASS with the same figures.
+The full ``signoff run`` that ``make signoff`` ran on run 022's block
+(``build/signoff/magway_ilf``) ended SIGNOFF PASS: 29 checks passed, and
+antenna (the kit has no antenna rules), frozen, rebuilt, levels and faults
+had nothing to judge. ``signoff run --release`` on the same block
+(``build/signoff-release22``) ran every check and the release bars and
+ended SIGNOFF PASS with the same figures. Its record check compared the 17
+figures with ``runs/signoff.csv`` as recorded from run 019 and passed; only
+setup slack moved (+1.6 ps against +3.4 ps). A separate run with
+``--record`` (``build/signoff-record22``), since the release run cannot
+record, ended SIGNOFF PASS and wrote ``runs/signoff.csv`` from run 022.
 
 The main figures of the release are given below, each with the run that
 measured it.
@@ -95,20 +97,22 @@ measured it.
    Latency, window register to east    8 cycles for every beat        run 016 (latency proof)
    Bench coverage                      99.8% lines, 99.6% branches    sign-off coverage
    Mutants caught                      29 of 30, 19 of 20 control     sign-off mutants
-   Setup at SS, worst                  +1.6 ps                        run 021 (sign-off slack)
-   Hold at FF, worst                   +7.2 ps                        run 021 (sign-off slack)
+   Setup at SS, worst                  +1.6 ps                        run 022 (sign-off slack)
+   Hold at FF, worst                   +7.2 ps                        run 022 (sign-off slack)
    Synthesized cells                   124,026                        run 015
-   Standard cells, routed              137,284 (fill and taps aside)  run 021
-   Die                                 316.224 x 213.840 um           run 021
-   Static IR drop (estimate)           2.06% VDD, 2.77% VSS           run 021 (sign-off ir)
-   Power at the workload (estimate)    82.4 mW                        run 021 (sign-off power)
-   SLVT share                          9.4%                           run 021 (``check-vt``)
-   clk skew, SS, extracted             65.3 ps (budget 75 ps)         run 021 (``check-clock``)
+   Standard cells, routed              137,284 (fill and taps aside)  run 022
+   Die                                 316.224 x 213.840 um           run 022
+   Static IR drop (estimate)           2.06% VDD, 2.77% VSS           run 022 (sign-off ir)
+   Power at the workload (estimate)    82.4 mW                        run 022 (sign-off power)
+   SLVT share                          9.4%                           run 022 (``check-vt``)
+   clk skew, SS, extracted             65.3 ps (budget 75 ps)         run 022 (``check-clock``)
    ==================================  =============================  ========================
 
 The IR drop and power rest on the SRAMs' typical-only models and are
 estimates. The VSS drop leaves 0.23% of the 3% limit to the top grid
-(:doc:`integration` section 8.2). All of the project's own checks pass on the
+(:doc:`integration` section 8.2). The worst point of each rail lies under
+an SRAM clock feed buffer at the open end of a row segment between SRAM
+columns, about 8 um along the M1 rail from the nearest grid tap. All of the project's own checks pass on the
 routed block: scan shift, four-state reset, threshold voltage, clock tree
 and skew, routed tracks, LEF tracks and LEF placement.
 
@@ -126,12 +130,6 @@ the routed block, with no change to any wire.
 
 What was not done for this release:
 
-* ``make signoff`` from an empty build folder has not run to its end. A
-  fresh clone of commit ``5a598f1`` (the same flow inputs up to detailed
-  routing) rebuilt synthesis to global routing: the netlist equal apart
-  from source-path attributes, the floorplan, placement and clock-tree
-  databases byte for byte equal to run 019's, and the global-route log
-  equal line for line apart from run times. It was stopped there.
 * Setup at SS is met by +1.6 ps, on the input ``ctu_in_valid`` to the CTU
   skid buffer's ready register, whose budget counts from the register mean.
 
@@ -217,7 +215,7 @@ The two checks together cover the rule only while every synchronizer is a
 ------------------
 
 The rtl check of sign-off passes, but 8,430 of its 65,409 compare points
-(run 021's sign-off) rest on 20,000 random cycles rather than on a proof.
+(run 022's sign-off) rest on 20,000 random cycles rather than on a proof.
 These are the points behind the registers that synthesis merges, moves or
 re-encodes, which the sign-off configuration lists under ``[[retimed]]``.
 Of these, 1,505 never changed in those cycles, the output bit ``pix_out_data[96]`` among them,

@@ -39,3 +39,5 @@ run,rtl,lanes,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area
 020-clock-split,commit 5dd269e (frozen),3,ECO round with late leaves fed from new branches (ECO_SPLIT_LIMIT=36; 2 groups + 3 clock pins + repair + full reroute),+6.5,0,-7.7,,0 markers,,644 cells added (78 hold buffers); clk skew 78.8 ps at SS,runs/020-clock-split.rst
 021-clock-vt,commit 5dd269e (frozen),3,ECO round again on run 019's routed block (same routing) + clock flavour step (2 buffers; no wire changed),+2.0,0,+7.2,,0 markers,,561 cells added (75 hold buffers); clk skew 65.3 ps at SS,runs/021-clock-vt.rst
 021-clock-vt,commit 5dd269e (frozen),3,sign-off (full run and --release; every check passes),+1.6,0,+7.2,,0 (sign-off routing),20692,137284,runs/021-clock-vt.rst
+022-empty-folder,commit 5dd269e (frozen),3,make signoff from an empty build folder (synthesis to views; ECO round and clock flavour step as run 021),+2.0,0,+7.2,0,0 markers,,137284 cells; clk skew 65.3 ps at SS,runs/022-empty-folder.rst
+022-empty-folder,commit 5dd269e (frozen),3,sign-off (make signoff run; --release and --record runs; every check passes),+1.6,0,+7.2,,0 (sign-off routing),20692,137284,runs/022-empty-folder.rst
