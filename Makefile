@@ -156,6 +156,96 @@ views: eco
 	fi
 
 # ----------------------------------------------------------------------------
+# Release 1.1: supply stacks at open rail ends, on release 1.0's database
+# ----------------------------------------------------------------------------
+
+# The stacks are planned from release 1.0's routed DEF, drawn on its final
+# database, checked by the router's checker over the SRAM end and the east
+# edge, and drawn again without any stack that has a marker beside it. The
+# second drawing must leave no marker beside a stack. The stage is redone
+# when its scripts or release 1.0's database change in content.
+R11         := $(WORK)/r11
+R11_RESULTS := $(ORFS_WORK)/results/asap7/magway_ilf/r11
+R11_INPUTS   = eco/ir_feed_plan.py eco/ir_feeds.tcl eco/ir_feed_prune.py eco/ir_check.tcl
+IR_LEFS      = $(foreach lef,asap7_tech_1x_201209 fakeram7_256x256 fakeram_256x128,--lef $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
+IR_TCL       = openroad -no_init -exit -threads $(NUM_CORES)
+ORFS_R11     = $(subst FLOW_VARIANT=eco,FLOW_VARIANT=r11,$(ORFS_ECO))
+
+# Router checker in four boxes side by side, one report a box, then joined
+IR_BOXES = 0,0,132000,72000 0,71000,132000,143000 0,142000,132000,213840 296000,0,316224,213840
+define ir_check
+  ( for box in $(IR_BOXES); do \
+    IR_CHECK_DB=$(1) IR_CHECK_BOX="$${box//,/ }" IR_CHECK_REPORT=$(2).$$box.rpt \
+      openroad -no_init -exit -threads 3 eco/ir_check.tcl > $(2).$$box.log 2>&1 & \
+  done; \
+  wait; \
+  for box in $(IR_BOXES); do \
+    test -f $(2).$$box.rpt || { echo "ir_check: no report for box $$box"; exit 1; }; \
+  done; \
+  cat $(foreach box,$(IR_BOXES),$(2).$(box).rpt) > $(2) )
+endef
+
+.PHONY: eco-ir views-r11 signoff-r11 checks-r11
+
+eco-ir: eco
+	@mkdir -p $(R11) $(R11_RESULTS)
+	@sum=$$(sha256sum $(R11_INPUTS) $(WORK)/final.odb | sha256sum | cut -d' ' -f1); \
+	if [ -f $(R11)/final.odb ] && [ "$$(cat $(R11)/inputs.sha 2>/dev/null)" = "$$sum" ]; then \
+	  echo "IR-drop ECO is up to date"; \
+	else \
+	  rm -f $(R11)/inputs.sha $(R11)/trial.drc* $(R11)/feeds.drc* && \
+	  python3 eco/ir_feed_plan.py $(WORK)/final.def $(IR_LEFS) --out $(R11)/plan.json | tee $(R11)/plan.log && \
+	  IR_IN_DB=$(WORK)/final.odb IR_FEED_PLAN=$(R11)/plan.json IR_OUT_DB=$(R11)/trial.odb \
+	    $(IR_TCL) eco/ir_feeds.tcl > $(R11)/trial.log 2>&1 && \
+	  $(call ir_check,$(R11)/trial.odb,$(R11)/trial.drc) && \
+	  python3 eco/ir_feed_prune.py $(R11)/plan.json $(R11)/trial.drc --out $(R11)/feeds.json | tee -a $(R11)/plan.log && \
+	  IR_IN_DB=$(WORK)/final.odb IR_FEED_PLAN=$(R11)/feeds.json IR_OUT_DB=$(R11_RESULTS)/6_1_fill.odb \
+	    $(IR_TCL) eco/ir_feeds.tcl > $(R11)/feeds.log 2>&1 && \
+	  $(call ir_check,$(R11_RESULTS)/6_1_fill.odb,$(R11)/feeds.drc) && \
+	  python3 eco/ir_feed_prune.py $(R11)/feeds.json $(R11)/feeds.drc --strict | tee -a $(R11)/plan.log && \
+	  cp $(ECO_RESULTS)/6_1_fill.sdc $(R11_RESULTS)/6_1_fill.sdc && \
+	  $(ORFS_R11) do-6_report do-gds && \
+	  for kind in odb gds def; do cp $(R11_RESULTS)/6_final.$$kind $(R11)/final.$$kind || exit 1; done && \
+	  echo $$sum > $(R11)/inputs.sha; \
+	fi
+
+R11_VIEWS := $(R11)/views
+R11_VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(STAGE)/flow/views.tcl VIEW_DIR=$(R11_VIEWS) \
+  FINAL_DB=$(R11)/final.odb FUNC_SDC=$(STAGE)/constraints/magway_ilf.func.sdc
+
+views-r11: eco-ir
+	@mkdir -p $(R11_VIEWS)
+	@if [ $(R11_VIEWS)/views.done -nt $(R11)/final.odb ] && [ $(R11_VIEWS)/views.done -nt $(STAGE)/flow/views.tcl ]; then \
+	  echo "Release 1.1 views are up to date"; \
+	else \
+	  rm -f $(R11_VIEWS)/views.done && \
+	  $(R11_VIEW_RUN) VIEW=lef RUN_LOG_NAME_STEM=r11_view_lef && \
+	  python3 scripts/check_lef_tracks.py $(R11_VIEWS)/magway_ilf.lef && \
+	  $(R11_VIEW_RUN) VIEW=netlist RUN_LOG_NAME_STEM=r11_view_netlist && \
+	  for corner in slow fast; do \
+	    $(R11_VIEW_RUN) VIEW=liberty VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=r11_view_liberty_$$corner || exit 1; \
+	    $(R11_VIEW_RUN) VIEW=spef VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=r11_view_spef_$$corner || exit 1; \
+	  done && \
+	  cp $(R11)/final.gds $(R11_VIEWS)/magway_ilf.gds && \
+	  cp constraints/magway_ilf.func.sdc constraints/magway_ilf.shift.sdc $(R11_VIEWS)/ && \
+	  touch $(R11_VIEWS)/views.done; \
+	fi
+
+# The project's own checks on release 1.1's layout
+checks-r11: views-r11
+	@status=0; \
+	CHECK_DB=$(R11)/final.odb FLOW_CONFIG=$(STAGE)/flow/config.mk \
+	  openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl 2>&1 | tee $(R11)/check_routed.log || status=1; \
+	python3 scripts/check_routed_tracks.py $(R11)/final.def 2>&1 | tee -a $(R11)/check_routed.log || status=1; \
+	$(MAKE) --no-print-directory check-scan check-x check-vt check-clock check-lef-placement CHECKS=build/checks-r11 \
+	  SCAN_DB=$(R11)/final.odb VT_DB=$(R11)/final.odb CLOCK_DB=$(R11)/final.odb \
+	  CLOCK_SPEF=$(R11_VIEWS)/magway_ilf.slow.spef LEF_VIEW=$(R11_VIEWS)/magway_ilf.lef || status=1; \
+	exit $$status
+
+signoff-r11: views-r11
+	signoff run signoff/magway_ilf_r11.toml
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -196,13 +286,15 @@ model:
 
 # Everything from a clean checkout: the flow to GDS, the ECO round, the
 # hand-off views, the sign-off command on the routed block and the project's
-# own checks. The checks run whatever the command's verdict, and the target
+# own checks, for release 1.0 and then for release 1.1 on its database. The checks run whatever the command's verdict, and the target
 # fails if either does.
 signoff: views
 	@status=0; \
 	signoff run signoff/magway_ilf.toml || status=1; \
 	$(MAKE) --no-print-directory check-routed check-scan check-x check-vt check-clock \
 	  CLOCK_DB=$(WORK)/final.odb || status=1; \
+	$(MAKE) --no-print-directory signoff-r11 || status=1; \
+	$(MAKE) --no-print-directory checks-r11 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

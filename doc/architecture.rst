@@ -269,9 +269,26 @@ rails and the macros' M4 pins through via stacks placed off the reserved M7
 tracks. The M9 straps are 1.6 um wide, one of each net every 9.6 um. The M8
 straps run along the rows, 0.15 um wide and halfway between two rails, one of
 each net every 8 rows, so that the stacks on the rails beside them keep their
-spacing. At least one VDD and one VSS M9 stripe lie inside the channel. The
-static IR drop is at most 3% of the supply on each rail, with 4 mW for each
-macro.
+spacing. At least one VDD and one VSS M9 stripe lie inside the channel.
+
+The static IR drop is at most 3% of the supply on each rail, with 4 mW for
+each macro, and this limit covers the block and the top grid together,
+because their drops add. It is shared at the top's feed points. The top
+feeds every M9 strap through V9 vias from Pad-layer straps that run east-west
+across the block, VDD and VSS in pairs, at most 50 um apart for each net. The
+block's own drop, measured from those feed points at the workload's power
+and the typical corner (0.7 V, 25 C), is at most 2.0% (14 mV) on each rail.
+The top keeps at least 1.0% (7 mV) from its sources to the feed points, with
+both instances drawing at once.
+
+The block's share includes each M9 strap's own drop between feed points. A
+strap carries about 3.7 mA (118 mA of an instance over 32 straps of a net),
+and M9 has about 0.24 ohm per um at 1.6 um. Fed from its two ends only, a
+209.5 um strap would drop about 23 mV at mid-span, more than the whole
+share. Fed every 50 um, each span drops about 1.3 mV at its middle, which
+the block's 2.0% holds. The top's 1.0% must carry both instances, 236 mA a
+rail, so its grid from the sources to the feed points is at most about 30
+milliohms a rail.
 
 8 Budgets
 =========
