@@ -167,7 +167,8 @@ views: eco
 R11         := $(WORK)/r11
 R11_RESULTS := $(ORFS_WORK)/results/asap7/magway_ilf/r11
 R11_INPUTS   = eco/ir_feed_plan.py eco/ir_feeds.tcl eco/ir_feed_prune.py eco/ir_check.tcl
-IR_LEFS      = $(foreach lef,asap7_tech_1x_201209 fakeram7_256x256 fakeram_256x128,--lef $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
+IR_LEFS      = $(foreach lef,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7*.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef,--lef $(lef))
 IR_TCL       = openroad -no_init -exit -threads $(NUM_CORES)
 ORFS_R11     = $(subst FLOW_VARIANT=eco,FLOW_VARIANT=r11,$(ORFS_ECO))
 
@@ -315,6 +316,10 @@ ci: ci-signoff
 	$(MAKE) --no-print-directory latency-proof
 	python3 scripts/check_routed_tracks.py tests/cases/routed_tracks/via_layer.def
 	! python3 scripts/check_routed_tracks.py tests/cases/routed_tracks/m7_jog.def > /dev/null
+	python3 eco/ir_feed_prune.py tests/cases/ir_feeds/plan.json tests/cases/ir_feeds/marker_apart.rpt --strict
+	! python3 eco/ir_feed_prune.py tests/cases/ir_feeds/plan.json tests/cases/ir_feeds/marker_beside.rpt --strict > /dev/null
+	python3 eco/feed_points.py | cmp - signoff/magway_ilf_r11.sources.toml
+	signoff validate signoff/magway_ilf_r11.toml
 	$(MAKE) --no-print-directory ci-flow BUILD=build/ci $(CI_PLACE)
 
 # ----------------------------------------------------------------------------
@@ -345,6 +350,8 @@ formal-mutants:
 # The routed block once it exists, else the placed one
 IMAGE_DB ?= $(if $(wildcard $(WORK)/final.odb),$(WORK)/final.odb,$(WORK)/placed.odb)
 
+IMAGE_PNG ?= $(ROOT)/doc/images/layout.png
+
 image:
-	IMAGE_DB=$(IMAGE_DB) IMAGE_PNG=$(ROOT)/doc/images/layout.png \
+	IMAGE_DB=$(IMAGE_DB) IMAGE_PNG=$(IMAGE_PNG) $(if $(IMAGE_AREA),IMAGE_AREA="$(IMAGE_AREA)") \
 	  xvfb-run -a openroad -no_splash -exit -threads 1 scripts/layout_image.tcl

@@ -47,9 +47,9 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     arguments = parser.parse_args()
 
-    sizes = parse_lef_sizes(arguments.lef)
+    sizes, _ = parse_lef_sizes(arguments.lef)
     _, supply, _ = read_def(arguments.def_file, parse_lef_vias(arguments.lef), sizes, Shapes(),
-                            ("VIAS", "COMPONENTS", "SPECIALNETS"))
+                            ("VIAS", "SPECIALNETS"))
     rails = defaultdict(list)
     for x0, y0, x1, y1 in supply[arguments.net]["M2"]:
         if y1 - y0 <= 20:

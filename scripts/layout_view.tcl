@@ -26,6 +26,17 @@ if {$routed} {
   gui::set_heatmap Placement rebuild
 }
 
-gui::fit
-save_image -resolution 0.35 $::env(IMAGE_PNG)
+# A close view of one area, given in um, shows the supply shapes on M2 to
+# M8 over the cells
+if {[info exists ::env(IMAGE_AREA)]} {
+  foreach layer {M2 M3 M4 M5 M6 M7 M8} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Nets/Clock" visible false
+  save_image -area $::env(IMAGE_AREA) -resolution 0.005 $::env(IMAGE_PNG)
+} else {
+  gui::fit
+  save_image -resolution 0.35 $::env(IMAGE_PNG)
+}
 gui::hide
