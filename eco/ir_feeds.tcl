@@ -29,9 +29,9 @@ if {$strap_via eq "NULL"} {
 # ----------------------------------------------------------------------------
 
 # Each stack repeats the grid's own (flow/pdn_stacks.tcl): vias on the rail
-# to M5, a minimum M5 bar to the nearest M6 track, a short M6 bar, and an M7
-# bar on a block track. The M7 bar either lands on the M8 pad of an M9 strap
-# via, or runs to the nearest M8 strap of the net.
+# to M5, a minimum M5 bar to the nearest M6 track, and short M6 and M7 bars
+# on a block M7 track. On M8 it reaches either the pad of an M9 strap via or
+# the nearest M8 strap of the net.
 set added(m9) 0
 set added(m8) 0
 set lengthened 0
@@ -62,19 +62,22 @@ foreach feed $feeds {
   odb::dbSBox_create $swire $via(VIA56) $x $y6 STRIPE
   odb::dbSBox_create $swire $layer(M6) [expr {$x - 36}] [expr {$y6 - 16}] [expr {$x + 36}] [expr {$y6 + 16}] STRIPE
   odb::dbSBox_create $swire $via(VIA67) $x $y6 STRIPE
-  odb::dbSBox_create $swire $layer(M7) [expr {$x - 16}] [expr {min($y6, $top) - 35}] \
-    [expr {$x + 16}] [expr {max($y6, $top) + 35}] STRIPE
-  odb::dbSBox_create $swire $via(VIA78) $x $top STRIPE
+  odb::dbSBox_create $swire $layer(M7) [expr {$x - 16}] [expr {$y6 - 35}] [expr {$x + 16}] [expr {$y6 + 35}] STRIPE
+  odb::dbSBox_create $swire $via(VIA78) $x $y6 STRIPE
 
   if {$kind eq "m9"} {
-    # Rail carried under the strap, and the strap's via beside the stack
+    # Rail carried under the strap, and an M8 pad to the strap's via
     lassign [dict get $feed extend] from to
     odb::dbSBox_create $swire $layer(M2) [expr {$from - 14}] [expr {$y - 9}] [expr {$to + 14}] [expr {$y + 9}] FOLLOWPIN
     set strap_x [dict get $feed strap_x]
-    odb::dbSBox_create $swire $layer(M8) [expr {min($x, $strap_x) - 94}] [expr {$y - 20}] \
-      [expr {max($x, $strap_x) + 94}] [expr {$y + 20}] STRIPE
+    odb::dbSBox_create $swire $layer(M8) [expr {min($x, $strap_x) - 94}] [expr {min($y6, $y) - 20}] \
+      [expr {max($x, $strap_x) + 94}] [expr {max($y6, $y) + 20}] STRIPE
     odb::dbSBox_create $swire $strap_via $strap_x $y STRIPE
   } else {
+    # An M8 bar to the strap, which is lengthened where the stack lies
+    # beyond its end
+    odb::dbSBox_create $swire $layer(M8) [expr {$x - 27}] [expr {min($y6, $top) - 20}] \
+      [expr {$x + 27}] [expr {max($y6, $top) + 20}] STRIPE
     set lengthen [dict get $feed lengthen]
     if {$lengthen ne "null"} {
       odb::dbSBox_create $swire $layer(M8) {*}$lengthen STRIPE
