@@ -100,6 +100,34 @@ Verification after the RTL freeze found the fault V1.
                                                                    at the ports and times each credit to its beat
    ====  ========  ==============================================  ==================================================  ========================
 
+The IR-drop ECO of release 1.1 changes the power plan, so it was reviewed
+in the same way before its scripts were written, and the review found the
+faults E1 to E4.
+
+.. table:: Review of the release 1.1 ECO
+
+   ====  ========  ==============================================  ==================================================  ========================
+   ID    Severity  Failing case                                    Fix                                                 Covered by
+   ====  ========  ==============================================  ==================================================  ========================
+   E1    high      Release 1.0's IR check feeds every M9 strap     The share is set at the top's feed points, Pad      ``ir`` of the release
+                   over its whole length. Fed from its ends only,  straps at most 50 um apart. The block's 2.0%        1.1 configuration, with
+                   a strap drops about 23 mV at mid-span, which    includes each strap's drop between them, and the    the feed points as
+                   falls in neither the block's nor the top's      IR check takes the feed points as its sources       sources (run 023)
+                   share
+   E2    high      A change that moves wires is routed again,      Supply shapes are added only where they keep clear  ``frozen`` (``netlist``
+                   which moved setup at SS by about -7 ps in run   of every wire and cell, so no net is routed again.  kept) and ``slack`` of
+                   019, while release 1.0 keeps +1.6 ps. A frozen  A wider change lists each cell that it adds or      release 1.1 (run 023)
+                   netlist then refuses the sizes and buffers      resizes under ``except`` with its reason
+                   that repair needs
+   E3    medium    Moving the SRAM clock feed buffers off the      No cell moves. Each open rail end is fed by a via   ``frozen``
+                   open rail ends, as run 022 proposed, moves      stack from M2 to an M9 strap beyond the end or to   (``placement``,
+                   cells against the frozen placement and its      the nearest M8 strap of its net                     ``clock_tree``) (run
+                   clock tree                                                                                          023)
+   E4    medium    A change called metal only with the placement   ``base_layers`` is kept in the ``[frozen]`` table,  ``frozen``
+                   kept still lets a tap or fill cell be swapped   so every cell, fill and tap stays the same in the   (``base_layers``) (run
+                   or added unseen                                 same place                                          023)
+   ====  ========  ==============================================  ==================================================  ========================
+
 2 Cases That Held
 =================
 

@@ -20,3 +20,4 @@ video decoder, hardened as one flat ASAP7 block at 943 ps.
    design_review
    stage_slack
    release_notes
+   release_notes_1_1

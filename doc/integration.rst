@@ -22,7 +22,10 @@ say so.
 Run 022 (``runs/022-empty-folder.rst``) built the same block again with
 ``make signoff`` from an empty build folder, and every figure in this
 document read the same there, so each holds for the released views of run
-022.
+022. Release 1.1 (run 023, ``runs/023-ir-eco.rst``) adds supply via stacks
+on M2 to M8 to release 1.0's routed block and changes no cell, signal wire
+or pin. Section 8 gives its IR-drop figures, and the other figures of this
+document hold for it unless section 8 says otherwise.
 
 1 Picture Delivery
 ==================
@@ -136,7 +139,9 @@ fails with ``INSTANCE_X=0.064``, one M7 track off the grid.
 --------------------------
 
 The top routes over an instance only on the reserved M7 tracks, for the
-reference-fetch bus, and on M9 to the supply pins. The LEF obstructions are
+reference-fetch bus, and above M9, where its Pad-layer supply straps cross
+the instance and drop V9 vias onto the M9 supply pins (section 8.1). The LEF
+has no shape on V9 or on the Pad layer. The LEF obstructions are
 the block's own shapes without bloat, so that the reserved tracks stay open,
 and the gaps between them on M1 to M9 are not free for the top. The top
 therefore places routing blockages over each instance on M1 to M8, on M9
@@ -325,57 +330,58 @@ An FS instance has them at the same x.
 
 The 9.6 um pitch is 50 reserved-track pitches, so instances whose x differ
 by a multiple of 9.6 um present their straps at the same positions of a top
-grid of that pitch. The block's IR-drop figure takes every strap as a feed
-point, so the top connects every strap of both nets.
+grid of that pitch.
+
+The top feeds every M9 strap of both nets through V9 vias from Pad-layer
+straps that run east-west across the instance, VDD and VSS in pairs, with
+the straps of one net at most 50 um apart. Each crossing of an M9 strap with
+a Pad strap of its net is a feed point. The block's IR-drop figure of
+release 1.1 is read with the pairs centred 6.92 um plus multiples of 50 um
+from the instance's south edge, VDD 2.5 um south of each centre and VSS 2.5
+um north, and one source of 1.6 by 1.6 um at each feed point
+(``eco/feed_points.py``, 160 VDD and 165 VSS points). The figure changes
+little with the pairs' offset, because each M9 span between feed points
+drops about 1.3 mV at its middle.
 
 8.2 IR-Drop Share
 -----------------
 
 The specification's limit of 3% of the supply on each rail covers the drop
-in the block and in the top grid together, since the two add. The block's
-share, from the sign-off IR check of run 021 at the workload's power, is
-given below with what is left for the top. Each instance draws 82.4 mW at
-that workload (run 021, estimate).
+in the block and in the top grid together, since the two add. It is shared
+at the feed points of section 8.1 (:doc:`architecture` section 7). The
+block's own drop from the feed points is at most 2.0% on each rail, at the
+workload's power and the typical corner (0.7 V, 25 C). The top's drop from
+its sources to the feed points, with both instances drawing at once, must
+stay within what is left. Each instance draws 82.4 mW at that workload
+(run 023, estimate), about 118 mA on each rail.
 
-.. table:: Static IR drop per rail (run 021, estimates)
+The block's share from release 1.1's sign-off IR check is given below, with
+release 1.0 read the same way, and what is left for the top.
 
-   =====  =================  =====  ==================
-   Rail   Block              Limit  Left for the top
-   =====  =================  =====  ==================
-   VDD    2.06% (14.4 mV)    3%     0.94%
-   VSS    2.77% (19.4 mV)    3%     0.23%
-   =====  =================  =====  ==================
+.. table:: Static IR drop per rail from the feed points (run 023, estimates)
 
-The block's VSS share rose from 1.53% in run 015 to 2.77% in run 019 (and
-runs 021 and 022) with the same grid. Both worst points lie at the west end of
-a row segment in a channel between SRAM columns, under one of the buffers
-that the clock-tree stage strings towards each SRAM clock pin
-(``flow/clock_repair.tcl``). The voltage files
-of run 022's IR check show the path, as given below.
+   =====  =================  =================  ======  ================
+   Rail   Release 1.0        Release 1.1        Share   Left for the top
+   =====  =================  =================  ======  ================
+   VDD    2.09% (14.6 mV)    1.59% (11.1 mV)    2.0%    1.41%
+   VSS    2.91% (20.4 mV)    1.69% (11.8 mV)    2.0%    1.31%
+   =====  =================  =================  ======  ================
 
-.. table:: Worst IR-drop points (run 022, estimates)
+Release 1.0's figures with every M9 strap fed over its whole length, as its
+own sign-off reads them, are 2.06% (14.4 mV) on VDD and 2.77% (19.4 mV) on
+VSS (run 023). The worst points of release 1.0 lay at the west ends of two rail segments in the channels between SRAM
+columns, under the BUFx24 buffers that drive the SRAM clock pins, 8 to 9 um
+along the M1 and M2 rails from the nearest grid stack of the net. Release
+1.1 feeds those ends, and every other rail end that lies more than 4 um from
+a stack where a stack fits, with new via stacks to an M9 strap beyond the
+end or to the nearest M8 strap of the net. The supply pins, the pin shapes
+and the obstructions on M9 are those of release 1.0. No cell of either rail drops more than 1.8% in release 1.1. Its worst VDD
+point is a rail end at the core's east edge (x 313.8 um, y 66.15 um), 8.1
+um from its stack, where no stack fitted, and its worst VSS point lies under
+two clock-tree buffers at x 283.3 um, y 45.36 um, 1.7 um from a stack.
 
-   =====  ==========================  ==================  ====================  ==================
-   Rail   Buffer at the worst point   Row segment         Drop at the buffer    Nearest grid tap
-   =====  ==========================  ==================  ====================  ==================
-   VSS    ``sram_clock_u_coef_u_``    x 90.7 to 107.1 um  19.4 mV               6.6 mV, from
-          ``sram_0`` and ``sram_``    at y 81.0 um                              x 99.4 um
-          ``clock_u_lb_chroma0_u_``
-          ``sram_0``
-   VDD    ``sram_clock_u_lb_luma0_``  x 37.5 to 53.4 um   14.4 mV               5.5 mV, at
-          ``u_sram_2``                at y 156.9 um                             x 46.5 um
-   =====  ==========================  ==================  ====================  ==================
-
-Along the M1 rail from the tap to the buffer the drop rises by 12.8 mV on
-VSS and 8.9 mV on VDD over about 8 um. Every other row in the VSS channel
-stays at or below 10.0 mV. The next layout would place these buffers away
-from the segments' open ends or add a grid tap there. The
-0.23% left on VSS is less than a top grid can be expected to hold, so the
-VSS figure is to be read again on the top's own grid and sources before the
-two drops are taken as meeting the limit together.
-
-The top's own drop is measured from its supply sources to the block's M9
-pins, with both instances drawing their power at once.
+The top keeps its drop from its sources to the feed points within the
+share left for it, with both instances drawing their power at once.
 
 9 SRAM Timing
 =============

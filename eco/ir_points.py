@@ -81,7 +81,7 @@ def main():
             near = [own[i] for i in (index - 1, index) if 0 <= i < len(own)]
             distance = min((abs(sx - x) for sx in near), default=math.inf)
             name = record["Instance"]
-            rows.append((drop, name, cells.get(name, "?"), x, y, segment, distance))
+            rows.append((drop, name, cells.get(name.replace("\\", ""), "?"), x, y, segment, distance))
 
     rows.sort(reverse=True)
     limit = arguments.supply * arguments.percent / 100 * 1000

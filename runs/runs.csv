@@ -41,3 +41,6 @@ run,rtl,lanes,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area
 021-clock-vt,commit 5dd269e (frozen),3,sign-off (full run and --release; every check passes),+1.6,0,+7.2,,0 (sign-off routing),20692,137284,runs/021-clock-vt.rst
 022-empty-folder,commit 5dd269e (frozen),3,make signoff from an empty build folder (synthesis to views; ECO round and clock flavour step as run 021),+2.0,0,+7.2,0,0 markers,,137284 cells; clk skew 65.3 ps at SS,runs/022-empty-folder.rst
 022-empty-folder,commit 5dd269e (frozen),3,sign-off (make signoff run; --release and --record runs; every check passes),+1.6,0,+7.2,,0 (sign-off routing),20692,137284,runs/022-empty-folder.rst
+023-ir-eco,commit 5dd269e (frozen),3,make views from an empty build folder (release 1.0 rebuilt; same markers and clock flavour swaps as run 022),+2.0,0,+7.2,0,0 markers,,137284 cells; clk skew 65.3 ps at SS,runs/023-ir-eco.rst
+023-ir-eco,commit 5dd269e (frozen),3,sign-off of release 1.0 (full run; record passes),+1.6,0,+7.2,,0 (sign-off routing),20692,137284,runs/023-ir-eco.rst
+023-ir-eco,commit 5dd269e (frozen),3,release 1.1 ECO stage (1334 supply stacks; no cell or signal wire changed; IR 1.59% VDD and 1.69% VSS from the feed points),+1.6,0,+7.2,,0 markers beside the stacks,20692,137284,runs/023-ir-eco.rst

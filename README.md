@@ -4,42 +4,40 @@ Magway-ILF is the SAO, CDEF and ALF in-loop filter slice of a multi-format video
 the deblocked samples of one vertical stripe on its west port, filters them in three lanes at one
 sample per lane per cycle, and sends the filtered samples east exactly 8 cycles after they enter
 the window register. It is hardened as one flat ASAP7 block, `magway_ilf`, with six SRAM macros,
-for a compute clock of 943 ps at SS, 0.63 V, 100 C.
+for a compute clock of 943 ps at SS, 0.63 V, 100 C. Release 1.0 is signed off. Release 1.1, an
+IR-drop ECO on release 1.0's routed database, is built and not yet signed off.
 
-![Routed block of run 022, rebuilt from an empty build folder (the same layout as run 021): SRAMs at the west end, M5 to M7 wiring shown](doc/images/layout.png)
+![Routed block of release 1.1 (run 023): SRAMs at the west end, M5 to M7 wiring shown](doc/images/layout.png)
 
 ## Targets and results
 
-The table gives each target against the latest measured figure and the run that produced it. Run
-022 is the signed-off block: one `make signoff` from an empty build folder, on a checkout of
-commit `fadad19` (the flow of commit `1811306`, RTL of commit `5dd269e`, frozen), through
-synthesis, the floorplan, placement, the clock tree, routing, the ECO round with its clock flavour
-step, the views, the full sign-off run and the project's checks. Every stage repeated what runs
-019 and 021 recorded, and the block reads run 021's figures exactly, so a figure marked run 021
-holds for run 022 too. The records are `runs/022-empty-folder.rst`, `runs/021-clock-vt.rst` (the
-clock flavour step) and `runs/019-rebuild.rst` (the closure flow). Commits after `1811306` change
-no input of the flow's stages or of the sign-off configuration. Figures that rest on the SRAMs'
-typical-only timing views are estimates.
+Release 1.1 (run 023, `runs/023-ir-eco.rst`) is release 1.0's routed block with 1,334 supply via
+stacks added at open rail ends by the ECO stage `make eco-ir`, so that the block's IR drop read from
+the top's feed points stays within its share of 2.0% a rail. No cell or signal wire changed. The
+figures below come from the sign-off run of release 1.1's configuration
+(`signoff/magway_ilf_r11.toml`) on run 023's layout. Run 023 rebuilt release 1.0 with `make views`
+from an empty build folder (checkout of commit `c9a9a18`: RTL of commit `5dd269e`, frozen, and
+release 1.0's flow), then ran the ECO stage of commit `f1449e3` on its routed database. A figure that
+the ECO cannot change names the run that measured it. Figures that rest on the SRAMs' typical-only timing
+views are estimates.
 
 | Target                               | Specified                 | Measured                                   | Source                         |
 |--------------------------------------|---------------------------|--------------------------------------------|--------------------------------|
-| Compute clock at SS, 0.63 V, 100 C   | 943 ps                    | met at every corner in both modes on the routed and extracted block: setup +1.6 ps at SS, hold +7.2 ps at FF (run 015: -8.3 and -4.1 ps) | run 022 (sign-off slack) |
-| Placed WNS of the trial netlist      | no worse than -47 ps      | -3.5 ps after setup repair at placement (-50.4 ps before) | run 015 |
-| Fabric clock                         | 2.5 ns                    | met on the routed block                    | run 022 (sign-off slack)       |
+| Compute clock at SS, 0.63 V, 100 C   | 943 ps                    | met at every corner in both modes on the routed and extracted block: setup +1.56 ps at SS, hold +7.24 ps at FF, as release 1.0 (+1.563 and +7.238 ps) | run 023 (sign-off slack) |
+| Fabric clock                         | 2.5 ns                    | met on the routed block                    | run 023 (sign-off slack)       |
+| Static IR drop                       | 3% per rail, block and top together | 1.59% VDD, 1.69% VSS from the feed points, leaving 1.41% and 1.31% to the top; release 1.0 read 2.09% and 2.91% the same way (estimates) | run 023 (sign-off ir)          |
+| Block's IR-drop share                | at most 2.0% per rail from the feed points | 1.59% VDD, 1.69% VSS (goal on `ir_drop_pct` passed; release 1.0: 2.09% and 2.91%) | run 023 (sign-off goals) |
 | Throughput (workload run)            | at least 3.0 Gsample/s    | 3.163 Gsample/s                            | sign-off bench                 |
 | Latency, window register to east     | at most 10 cycles, equal  | 8 cycles for every beat of every format and component, with credit throttling and resets | run 016 (`make latency-proof`) |
-| Cells                                | about 125,000 (planned from the first synthesis; ceiling 250,000) | 124,026 synthesized, 137,284 standard cells routed (fill and taps aside) | runs 015 and 022 |
-| Die area                             | at most 68,000 um2        | 67,621 um2 (316.224 x 213.840 um, 1.48:1)  | run 015 floorplan, kept in runs 019 to 022 |
-| Starting utilization                 | 52%                       | 52.0% at the floorplan                     | run 015 floorplan, kept in runs 019 to 022 |
-| SLVT share                           | at most 32% of cells      | 9.4% routed                                | run 022 (`make check-vt`)      |
-| Signal layers                        | M1 to M7, every third M7 track left to the top | no M7 shape on a reserved track in the routed DEF (`make check-routed`, 5,039 M7 shapes) or the LEF view; both instances on a 0.192 um grid in N and FS (`make check-lef-placement`) | run 022 |
-| Power layers                         | M8 and M9                 | M9 straps (pins) and M8 straps along the rows | run 022 (sign-off grid)     |
-| clk skew, functional registers       | at most 75 ps at SS (extracted) | 65.3 ps (376.5 to 441.8 ps); 71.2 ps at FF (run 017: 81.9 ps; run 019: 76.8 ps; run 020's attempt: 78.8 ps) | run 022 (`make check-clock`) |
-| Hold buffers                         | budgeted (finding R9)     | 3,205 after the tree, 918 at global route, 75 in the ECO round (run 015: 3,750 and 980; run 017 ECO: 886 and 98) | run 019; runs 021 and 022 the same |
-| Global routing                       | no overflow before detailed routing | 0 on every layer                 | runs 019 and 022                        |
-| Detailed routing                     | no violation              | 0 markers (63 minutes on 12 threads and 48.9 GB in run 019, 78 minutes in run 022 on another machine); the ECO round routed every net again to 0 markers (71 minutes in run 022); sign-off routing, drc and lvs pass | runs 019 and 022 |
-| Macro clocks ahead of their registers| about 30 ps (finding R9)  | 47 to 84 ps ahead at FF, 73 to 136 ps at SS (extracted) | run 022 (`make check-clock`) |
-| Static IR drop                       | at most 3% per rail       | 2.06% VDD, 2.77% VSS at the workload's power; estimates (SRAM views typical only) | run 022 (sign-off ir) |
+| Cells                                | about 125,000 (planned from the first synthesis; ceiling 250,000) | 124,026 synthesized, 137,284 standard cells routed (fill and taps aside) | runs 015 and 023 |
+| Die area                             | at most 68,000 um2        | 67,621 um2 (316.224 x 213.840 um, 1.48:1)  | run 015 floorplan, kept since  |
+| Starting utilization                 | 52%                       | 52.0% at the floorplan                     | run 015 floorplan, kept since  |
+| SLVT share                           | at most 32% of cells      | 9.4% routed                                   | run 023 (`make checks-r11`)    |
+| Signal layers                        | M1 to M7, every third M7 track left to the top | no M7 shape on a reserved track in the routed DEF (5,039 M7 signal shapes) or the LEF view (25,475 M7 shapes), in N and FS on a 0.192 um grid | run 023 (`make checks-r11`) |
+| Power layers                         | M8 and M9                 | M9 straps (pins), M8 straps along the rows, new stacks on M2 to M8 | run 023 |
+| clk skew, functional registers       | at most 75 ps at SS (extracted) | 65.3 ps (376.5 to 441.8 ps), as release 1.0                           | run 023 (`make check-clock`)   |
+| Global routing                       | no overflow before detailed routing | 0 on every layer                 | runs 022 and 023 (release 1.0) |
+| Detailed routing                     | no violation              | release 1.0: 0 markers, sign-off routing, drc and lvs pass (run 023). Release 1.1: no router-checker marker within 0.2 um of a new stack, drc and lvs pass; its sign-off routing check had not finished | run 023 |
 | Bench coverage                       | 90% lines and branches    | 99.8% lines, 99.6% branches                | sign-off coverage              |
 | Mutants caught                       | 26 of 30, 14 of 20 control| 29 of 30, 19 of 20                         | sign-off mutants               |
 
@@ -51,82 +49,51 @@ section 8.
 
 ## Status
 
-The block is signed off from an empty build folder, and release 1.0 passed its bars. Run 022
-(`runs/022-empty-folder.rst`) rebuilt the whole block with one `make signoff` on a new build
-machine, from a checkout of commit `fadad19`, and its sign-off run ended SIGNOFF PASS
-(`build/signoff/magway_ilf`: 29 checks passed; frozen, antenna, rebuilt, levels and faults had
-nothing to judge), and every project check that the target runs passed.
-On the same block, `signoff run --release`, with nothing open, ended SIGNOFF PASS with the
-release bars (`build/signoff-release22`; its record check compared the 17 figures with run
-019's recording and passed), and a run of its own with `--record`, which also ended SIGNOFF
-PASS, wrote `runs/signoff.csv` from run 022 (setup slack and power changed). These two ran from a checkout of commit `1dc4e38`, which
-adds the mutant proofs and changes no input of the flow or of the sign-off configuration; the
-release commit is the one that records them (this README's). Every stage repeated the log lines
-that runs 019 and 021 recorded, the final clk skew, slack, cell count and SLVT share equal run
-021's, and the layout picture written from run 022's database is byte for byte run 021's.
-`signoff/pending` is empty.
+Release 1.0 is signed off and was rebuilt in run 023 from an empty build folder: `make views` on
+a checkout of commit `c9a9a18` repeated run 022 line for line (the same detailed-routing markers
+after each pass, ECO round and clock flavour swaps), and `signoff run signoff/magway_ilf.toml` on it
+ended SIGNOFF PASS (29 passed; the record check found its 17 figures unchanged).
 
-Run 021 (`runs/021-clock-vt.rst`) closed the last item, the plan's 75 ps budget for clk skew,
-open since run 017. It first showed, on run 019's extracted database, that the clock-wire model
-that run 020 had named was not the cause: the tree stage's M5 model follows the extraction
-more closely than the platform's clock figure or the extracted mean (11.0 ps of spread against
-20.8 and 22.5 ps), so no tree was rebuilt on another model. It then added a step after the ECO
-round: a clock buffer whose registers all lie on one side of the mean takes a faster or slower
-threshold-voltage flavour of the same footprint (the ASAP7 flavours differ only in the implant
-layers), so no wire changes and the extraction stays the block's own. On run 019's routed block
-the ECO round rebuilt the same routing (76.8 ps, +3.37 ps, +7.24 ps before the step), and the
-step changed two buffers: the store gate's second-level `clkbuf_2_2_0` to SLVT and the free
-tree's `clkbuf_2_0_1_clk_regs` to RVT. Skew fell to 65.3 ps at SS (71.2 ps at FF); setup at SS
-went from +3.4 to +1.6 ps and hold at FF stayed at +7.2 ps.
+Release 1.1 is built but not signed off. Its ECO stage (commit `f1449e3`) added 1,334 supply stacks
+to release 1.0's routed database and changed no cell or signal wire. The IR drop from the feed points
+fell from 2.09% to 1.59% on VDD and from 2.91% to 1.69% on VSS, and no cell drops more than 1.8%.
+The full `signoff run signoff/magway_ilf_r11.toml` on that layout had passed 26 checks when this
+commit was written (lock, size, structure, bench, design, equiv, coverage, mutants, frozen, gatesim,
+lvs, drc, rtl, placement, crossings, grid, power, parasitics, electrical, slack, corners, ir,
+exceptions, constrained, clocks and sdc), and its routing, macros, goals, levels, faults and record
+checks had not finished, so it has no verdict yet. The 2.0% goal passed in a run of its own with
+`--only power,ir,goals`. Every own check passes on release 1.1 (`make checks-r11`). The record is
+`runs/023-ir-eco.rst`, the release notes `doc/release_notes_1_1.rst`, and the share and feed points
+for the top level are in `doc/integration.rst` section 8. `signoff/pending` is empty.
 
-RTL freeze: the RTL of commit `5dd269e` is frozen. No report since calls for an RTL change.
-
-Closed:
-- Every unit of the specification in RTL, bit-exact against the model in all 12 bench runs, with
-  the review findings covered by their tests (`doc/design_review.rst`).
-- Latency proven beat by beat from the window register's load to `pix_out_data` (8 cycles), by a
-  tap bound into the window unit outside the sign-off bench (`make latency-proof`, run 016); the
-  sign-off bench stays at the ports and measures 11 cycles from credit to beat.
-- Setup and hold on the routed block at every corner in both modes (runs 021 and 022: +1.6 ps setup at SS
-  on `ctu_in_valid` to the CTU skid's ready register, +7.2 ps hold at FF), and the scan-enable
-  paths of mode `shift`, timed as a clk input under the 4 ns shift budget.
-- clk skew among the functional registers: 65.3 ps at SS on the extracted block against 75 ps
-  (`make check-clock`, runs 021 and 022; runs 017, 019 and 020 read 81.9, 76.8 and 78.8 ps).
-- Slews and capacitances at every corner, and clock-pin slews: the ECO stage drives each register
-  clock pin over 55 ps at SS from a buffer halfway along its wire (three pins in runs 019, 021 and 022).
-- Routing, drc and lvs on the ECO round's layout: the stage saves the router's wiring before its
-  closing extraction, and the clock flavour step reads and saves it with no extraction between.
-- The reserved M7 tracks: the routed DEF has no M7 shape on them, and the LEF view keeps them
-  open in both allowed orientations on a 0.192 um grid.
-- The project's own checks on run 022's block: scan shift through all 8 chains, X after reset,
-  SLVT share, clock tree and skew, floorplan and routed tracks, LEF tracks and placement grid all
-  pass.
-- The per-stage setup slack table (`doc/stage_slack.rst`) and the integration notes for two
-  instances (`doc/integration.rst`), from run 021.
-- Reproduction from an empty build folder: `make signoff` on a checkout of commit `fadad19`
-  rebuilt the block in run 022 (4 hours 38 minutes from synthesis to the views, then the
-  sign-off run and the checks), with the same repairs, hold buffers, ECO edits, clock flavour
-  swaps and figures as runs 019 and 021.
-- The two surviving mutants are proven equal to the original unit by k-induction (`make
-  formal-mutants`), for the outputs and under the conditions that `doc/release_notes.rst`
-  section 4.1 gives.
-- `.ci/run` passed on a clean checkout of commit `fadad19` (the flow of runs 021 and 022) with an
-  empty home folder (30 minutes).
+RTL freeze: the RTL of commit `5dd269e` is frozen, and release 1.1 changes none of it.
 
 Open:
-- Run 020's late-leaf branch step (`runs/020-clock-split.rst`) stays off by default: it gave 78.8
-  ps of skew and -7.7 ps of hold at FF.
-- OpenROAD's incremental detailed routing flagged 1,750,838 markers by 30% of its first pass on
-  the ECO's changed database (run 017), so the ECO stage routes every net again (about an hour).
-- Setup at SS is met by +1.6 ps, on a port path whose budget counts from the register mean.
-- The synchronizer first-stage rule of the floorplan check matches by structure and missed a
-  synchronizer whose input comes through logic in a deliberately broken database; the scan shift
-  check caught it by name.
-- Known test weaknesses: two mutants survive (survivors 24 and 106), and no port-level stimulus was
-  found that catches either. Their proofs stop at the class queue with its coefficient fetch and
-  at the SAO-ahead unit, so the rest of each argument rests on reading the RTL
-  (`doc/release_notes.rst`). The latency proof runs on the RTL only, since the flat netlist has
-  no window unit to bind to.
+- Release 1.1's bars: `make signoff` from a clean checkout of this commit, and `signoff run
+  signoff/magway_ilf_r11.toml --release`, have not been run; release 1.1's full sign-off run must
+  still show its routing, macros, goals and record checks. `runs/signoff.csv` holds release 1.0's
+  figures.
+- 894 rail ends (704 VDD, 190 VSS) are still more than 4 um from a stack of their net, since no stack
+  fitted between the routed wires there, most of them in the SRAM pin channels. Release 1.1's worst
+  VDD point (1.59%) is such an end at the core's east edge.
+- The locked limits set `ir_drop_pct` to 3.0, and a configuration that includes them cannot set the
+  key again, so the 2.0% share is a goal on the same figure.
+- The ECO's new M8 bars and pads add markers in two more rules that stock ASAP7 blocks break too
+  (M8.W.3 and M8.S.7, 161 in the sampled windows), which the drc check does not judge.
+- Why VSS rose from 1.53% in run 015 to 2.77% in run 019 is inferred from the flow's history; run
+  015's database is not on this machine.
+- Setup at SS is met by +1.56 ps, on a port path whose budget counts from the register mean.
+- Run 020's late-leaf branch step stays off by default, and the ECO round routes every net again
+  since incremental detailed routing flagged 1,750,838 markers in run 017.
+
+Known test weaknesses: two mutants survive (survivors 24 and 106), and no port-level stimulus was
+found that catches either; their proofs stop at the class queue with its coefficient fetch and at
+the SAO-ahead unit, so the rest of each argument rests on reading the RTL
+(`doc/release_notes.rst` section 4). The latency proof runs on the RTL only, since the flat netlist
+has no window unit to bind to. The synchronizer first-stage rule of the floorplan check matches by
+structure and missed a synchronizer whose input comes through logic in a deliberately broken
+database; the scan shift check caught it by name. The ECO stage's router checks cover only the
+boxes that hold its stacks (`doc/release_notes_1_1.rst` section 4).
 
 ## Use
 
@@ -135,21 +102,37 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs sign-off's lock, design and bench checks with mutants and coverage, the latency proof, the
-routed-track check's test cases, the flow through global placement, `signoff run --early` on the
-placed database, and the floorplan and scan check.
-`make signoff` rebuilds everything from a clean checkout to GDS, runs the ECO round and the
-hand-off views, then the whole sign-off and the project's own checks. Other
-targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
-`make eco`, `make views` and `make model` (regenerates the test vectors from the reference model).
-`make eco ECO_SPLIT_LIMIT=36` runs the ECO round with run 020's late-leaf branch step, which is
-off by default; `make eco ECO_CLOCK_VT=0` leaves out the clock flavour step that follows the round.
-Each stage is redone only when its inputs change, so `make finish` resumes at the first stage
-whose inputs are new. Detailed routing of the block takes 63 to 78 minutes on 12 threads
-(`ROUTE_CORES`) and up to 49 GB of memory, so a machine of 48 GB needs swap for it; the ECO stage
-routes the block again in about the same time (85 minutes for the round in run 022). From an
-empty build folder to the views took 4 hours 38 minutes in run 022, and the full `signoff run`
-about 90 minutes more beside two other sign-off runs. Other project checks: `make latency-proof`,
-`make check-lef-placement`, `make formal-mutants` and `make stage-slack STAGE_RUN=NNN`.
+routed-track and ECO-check test cases, a validation of release 1.1's sign-off configuration, the
+flow through global placement, `signoff run --early` on the placed database, and the floorplan and
+scan check.
+
+`make signoff` rebuilds everything from a clean checkout. It first builds release 1.0 (synthesis to
+GDS, the ECO round with its clock flavour step and the hand-off views), runs `signoff run
+signoff/magway_ilf.toml` and the project's own checks on it, then runs release 1.1's ECO stage on
+release 1.0's routed database (`make eco-ir`), writes release 1.1's views (`make views-r11`, in
+`build/magway_ilf/r11/views`), runs `signoff run signoff/magway_ilf_r11.toml` and the own checks on
+release 1.1's layout (`make checks-r11`). The target fails if any of these fails. Release 1.0 alone is
+rebuilt and signed off by `make views` and `signoff run signoff/magway_ilf.toml`, and its views stay
+in `build/magway_ilf/views`.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
+`make eco`, `make views`, `make model` (regenerates the test vectors from the reference model),
+`make latency-proof`, `make check-lef-placement`, `make formal-mutants`, `make stage-slack
+STAGE_RUN=NNN` and `make image` (needs Debian's xvfb; `IMAGE_DB`, `IMAGE_PNG` and `IMAGE_AREA`
+choose the database, the file and a close view). `make eco ECO_SPLIT_LIMIT=36` runs the ECO round
+with run 020's late-leaf branch step, which is off by default; `make eco ECO_CLOCK_VT=0` leaves out
+the clock flavour step.
+
+Each stage is redone only when the content of its inputs changes, and its database is kept in
+`build/`, so after a stop `make signoff` resumes at the first stage whose inputs changed or whose
+result is missing; a stage that was cut off, detailed routing among them, starts again from its
+beginning. Run 023 took these times on a machine of 15 cores and 47 GB of memory with a 40 GB swap
+file: 4 hours 23 minutes from an empty build folder to release 1.0's views, of which detailed
+routing took 69 minutes (peak 49.0 GB, so a 48 GB machine needs swap for it) and the ECO round 84
+minutes, then about 70 minutes for each full `signoff run`, 15 minutes for release 1.1's ECO stage
+and its report and GDS, and about 15 minutes for its views. On another machine of 47 GB with a 32 GB
+swap file, release 1.0's first detailed routing took 2 hours 27 minutes, swapping at its 47.8 GB
+peak.
 
 Tools that the project needs, as installed on the build machine: `signoff` (the project's
 sign-off), OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform, Yosys with `read_slang`,
@@ -166,6 +149,7 @@ Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout and Python 3.
 | `constraints/`  | SDC for modes `func` and `shift`                                          |
 | `flow/`         | Tcl flow by stage, driven by the `Makefile` through OpenROAD-flow-scripts |
 | `scripts/`      | The project's own checks                                                  |
+| `eco/`          | Release 1.1's ECO stage: supply stacks at open rail ends, feed points     |
 | `formal/`       | Formal proofs of the two surviving mutants                                |
 | `signoff/`      | Sign-off configuration, locked limits and open items                      |
 | `doc/`          | Specification, interface, filter function, integration notes, review      |
