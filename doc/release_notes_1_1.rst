@@ -61,10 +61,13 @@ passed, and the record check found its 17 figures unchanged).
 
 The full ``signoff run`` of release 1.1's configuration
 (``signoff/magway_ilf_r11.toml``) on run 023's layout
-(``build/signoff/magway_ilf-r11``) had passed 26 checks when these notes
-were written: lock, size, structure, bench, design, equiv, coverage, mutants, frozen, gatesim, lvs, drc, rtl, placement, crossings, grid, power, parasitics, electrical, slack, corners, ir, exceptions, constrained, clocks and sdc. Antenna and rebuilt had nothing to judge. Routing,
-macros, goals, levels, faults and record had not finished, so release 1.1
-has no verdict yet and is not signed off. A run of the same configuration
+(``build/signoff/magway_ilf-r11``) passed 29 checks, routing (no router
+marker, open or short), frozen, drc, lvs, slack and the four goals with the
+2.0% share among them, and antenna, rebuilt, levels and faults had nothing
+to judge. It ended SIGNOFF FAIL on the record check alone, which found no
+figures of ``magway_ilf-r11`` in ``runs/signoff.csv``: a run with
+``--record`` must write them first. That item stands in ``signoff/pending``,
+so release 1.1 is not signed off yet. A run of the same configuration
 with ``--only power,ir,goals`` (``build/signoff-r11-ir``) passed the IR
 check and the 2.0% goal on ``ir_drop_pct`` (1.69%, the worse rail); its
 other three goals failed there only because that run measured no bench
@@ -96,9 +99,9 @@ corner in either mode.
 
 * The release bars have not been run on release 1.1. ``make signoff`` from
   a clean checkout of the release commit, then ``signoff run
-  signoff/magway_ilf_r11.toml --release``, remain to be run, and the
-  routing, macros, goals and record checks of its full run to be seen.
-  ``runs/signoff.csv`` holds release 1.0's figures.
+  signoff/magway_ilf_r11.toml --release``, remain to be run, after a
+  ``--record`` run that writes release 1.1's figures to
+  ``runs/signoff.csv`` (``signoff/pending``).
 * 894 rail ends (704 VDD, 190 VSS) still lie more than 4 um from a stack of
   their net, where no stack fitted between the routed wires, most of them in
   the SRAM pin channels. The worst VDD point of release 1.1 is such an end,

@@ -272,7 +272,7 @@ run and the project's own checks in this run.
    drc                               pass; 52,333 markers in 17      pass; 52,706 markers in 19
                                      stock rules, not judged         stock rules, not judged
    lvs                               pass                            pass
-   Router violations                 0                               not finished
+   Router violations                 0                               0
    Frozen against release 1.0        not applicable                  pass: netlist, placement, base
                                                                      layers, clock tree, pins, pin
                                                                      order and outline kept
@@ -280,11 +280,20 @@ run and the project's own checks in this run.
    Own checks                        all pass                        all pass
    ================================  ==============================  ==============================
 
-Release 1.1's full sign-off run had passed 26 checks (lock, size, structure, bench, design, equiv, coverage, mutants, frozen, gatesim, lvs, drc, rtl, placement, crossings, grid, power, parasitics, electrical, slack, corners, ir, exceptions, constrained, clocks and sdc) when this
-record was written, and its routing, macros, goals, levels, faults and
-record checks had not finished. The IR check with the 2.0% goal passed in a
-run of its own with ``--only power,ir,goals``, whose other three goals had
-no figures to read. ``make checks-r11`` passed every own check:
+Release 1.1's full sign-off run passed 29 checks, routing, frozen, drc,
+lvs, slack, ir and the four goals among them, and failed the record check
+alone, because ``runs/signoff.csv`` has no figures of ``magway_ilf-r11``
+yet:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 4334 s
+   PASS  goals        4 of 4 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for magway_ilf-r11: run once with --record, and commit it
+   SIGNOFF FAIL magway_ilf-r11 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+``make checks-r11`` passed every own check:
 
 .. code-block:: text
 
@@ -300,8 +309,10 @@ no figures to read. ``make checks-r11`` passed every own check:
 7 Not Checked
 =============
 
-* The router's checker ran on four boxes that hold every new stack, not on
-  the whole block. The sign-off routing check covers the whole block.
+* The ECO stage's own router checks ran on four boxes that hold every new
+  stack. The sign-off routing check then judged the whole block and passed.
+* No ``--record`` run of release 1.1 was made, so its record check fails
+  (``signoff/pending``).
 * Where run 015's feed buffers stood was not read (section 4).
 * The drc check samples 141 of 704 windows. In those windows release 1.1
   adds 125 M8.W.3 and 36 M8.S.7 markers on the new M8 bars and pads, 100
