@@ -9,6 +9,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 set_input_delay {*}$clk_reference 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$hclk_reference 0 -add_delay [get_ports scan_en]
 
 # Both controls are static in functional operation and are timed at 10 ns in
 # mode shift by sign-off, so the flow keeps only their hold checks

@@ -29,9 +29,9 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x256 */f
 # Test controls
 # ----------------------------------------------------------------------------
 
-# Every clock gate is forced open. scan_en is timed as an input (clk
-# ports below), so that its distribution to every scan select and its
-# change from shift to capture are checked.
+# Every clock gate is forced open. scan_en is timed as an input of both
+# clocks (ports below), so that its distribution to every scan select and
+# its change from shift to capture are checked in each domain.
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
@@ -80,6 +80,8 @@ set hclk_in [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwri
 set hclk_out [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[7]}]
 set_input_delay  {*}$hclk_reference -max 4000 $hclk_in
 set_input_delay  {*}$hclk_reference -min 0    $hclk_in
+set_input_delay  {*}$hclk_reference -max 4000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$hclk_reference -min 0    -add_delay [get_ports scan_en]
 set_output_delay {*}$hclk_reference -max 4000 $hclk_out
 set_output_delay {*}$hclk_reference -min 0    $hclk_out
 
@@ -87,11 +89,12 @@ set_output_delay {*}$hclk_reference -min 0    $hclk_out
 # Crossings between clk and hclk
 # ----------------------------------------------------------------------------
 
-# scan_en is one tester signal for both domains and carries its input delay
-# against clk. Toward the 210 scan selects of hclk, the crossing bound below
-# gives way to the shift period less its setup uncertainty. Its hold there
-# falls under the crossing's hold exception and is not checked.
-set_max_delay -ignore_clock_latency 9925 -from [get_ports scan_en] -to [get_clocks hclk]
+# scan_en is one tester signal for both domains, with an input delay against
+# each clock. Each domain's scan selects are timed, setup and hold, against
+# their own clock's delay, so the other clock's launch toward them is not a
+# path of this mode.
+set_false_path -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # No chain crosses domains, and the two shift clocks are not related, so
 # paths that cross are bounded to the functional clk period

@@ -58,15 +58,17 @@ module magway_ilf #(
   logic rst;
   logic rst_port;
   logic hrst;
+  logic hresetn_synced;
 
   magway_reset u_reset (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .hclk        (hclk),
-    .ahb_hresetn (ahb_hresetn),
-    .rst         (rst),
-    .rst_port    (rst_port),
-    .hrst        (hrst)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .hclk           (hclk),
+    .ahb_hresetn    (ahb_hresetn),
+    .rst            (rst),
+    .rst_port       (rst_port),
+    .hrst           (hrst),
+    .hresetn_synced (hresetn_synced)
   );
 
   // ==========================================================================
@@ -89,6 +91,7 @@ module magway_ilf #(
   magway_regfile u_regfile (
     .hclk                 (hclk),
     .hrst                 (hrst),
+    .hresetn_synced       (hresetn_synced),
     .ahb_hsel             (ahb_hsel),
     .ahb_haddr            (ahb_haddr),
     .ahb_htrans           (ahb_htrans),
@@ -472,7 +475,6 @@ module magway_ilf #(
     .rst               (rst),
     .test_mode         (test_mode),
     .cfg_format        (cfg_format),
-    .cfg_sao_ahead     (cfg_sao_ahead),
     .cfg_bit_depth     (cfg_bit_depth),
     .cfg_ctu_log2      (cfg_ctu_log2),
     .cfg_width         (cfg_width),

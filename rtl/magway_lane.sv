@@ -13,7 +13,6 @@ module magway_lane (
   input  logic [783:0] in_window,
   input  logic         in_chroma,
   input  logic [1:0]   in_format,
-  input  logic         in_sao_ahead,
   input  logic [3:0]   in_bit_depth,
   input  logic [63:0]  in_params,
   input  logic [130:0] in_slot,
@@ -43,7 +42,7 @@ module magway_lane (
   logic [1:0]  rounding;
 
   assign center        = in_window[16 * 24 +: 16];
-  assign sao           = in_format == 2'd0 && !in_sao_ahead;
+  assign sao           = in_format == 2'd0;
   assign cdef          = in_format == 2'd1;
   assign alf           = in_format == 2'd2;
   assign alf_on        = alf && in_params[39] && !center[12];

@@ -5,6 +5,7 @@
 module magway_regfile (
   input  logic         hclk,
   input  logic         hrst,
+  input  logic         hresetn_synced,
 
   // AHB-Lite subordinate
   input  logic         ahb_hsel,
@@ -82,6 +83,7 @@ module magway_regfile (
   typedef enum logic [2:0] {
     IDLE,
     CHECK,
+    CONFIRM,
     CROSSING,
     STAGING_WAIT,
     ERROR_FIRST,
@@ -94,6 +96,9 @@ module magway_regfile (
   logic      staging_write;
   logic      ready;
   logic      response_error;
+  logic [10:0] write_data;
+  logic [1:0]  confirm_count;
+  logic        confirmed;
 
   logic address_phase;
   logic size_word;
@@ -132,7 +137,23 @@ module magway_regfile (
   assign channel_busy     = target_config ? cfg_busy : coef_busy;
   assign channel_done     = target_config ? (cfg_request & cfg_acknowledge) : (coef_request & coef_acknowledge);
   assign channel_accepted = target_config ? cfg_accepted : coef_accepted;
-  assign start_transfer   = (state == CHECK) & write_valid & ~status_reset & ~channel_busy & ~hrst;
+  assign confirmed        = (confirm_count == 2'd2) & hresetn_synced;
+  assign start_transfer   = (state == CONFIRM) & confirmed & ~status_reset & ~channel_busy & ~hrst;
+
+  // Write data confirmation
+  // A manager may assert HRESETn asynchronously in the data phase, and its
+  // write data is then undefined. The data is held from the end of the data
+  // phase, and the crossing starts three edges later at the earliest, once the
+  // synchronized reset shows that the pin was still high at the next edge. A
+  // fall that the first stage missed at the sample edge is seen there.
+  always_ff @(posedge hclk) begin
+    if (state == CHECK) begin
+      write_data    <= ahb_hwdata[10:0];
+      confirm_count <= 2'd0;
+    end else if ((state == CONFIRM) & (confirm_count != 2'd2)) begin
+      confirm_count <= confirm_count + 2'd1;
+    end
+  end
 
   always_comb begin
     state_next = state;
@@ -140,7 +161,15 @@ module magway_regfile (
       CHECK: begin
         if (~write_valid | status_reset)
           state_next = ERROR_FIRST;
-        else if (~channel_busy)
+        else
+          state_next = CONFIRM;
+      end
+      CONFIRM: begin
+        if (~hresetn_synced)
+          state_next = IDLE;
+        else if (status_reset)
+          state_next = ERROR_FIRST;
+        else if (confirmed & ~channel_busy)
           state_next = CROSSING;
       end
       CROSSING: begin
@@ -207,7 +236,7 @@ module magway_regfile (
   logic config_pending;
 
   assign config_pending  = resend | ~status_cfg_valid;
-  assign automatic_start = config_pending & status_idle & ~cfg_busy & ~((state == CHECK) & target_config) & ~hrst;
+  assign automatic_start = config_pending & status_idle & ~cfg_busy & ~(((state == CHECK) | (state == CONFIRM)) & target_config) & ~hrst;
 
   always_ff @(posedge hclk) begin
     if (hrst) begin
@@ -255,12 +284,12 @@ module magway_regfile (
       if (automatic_start)
         cfg_payload <= {width, control};
       else if (target == REG_CONTROL)
-        cfg_payload <= {width, ahb_hwdata[7:0]};
+        cfg_payload <= {width, write_data[7:0]};
       else
-        cfg_payload <= {ahb_hwdata[10:0], control};
+        cfg_payload <= {write_data, control};
     end
     if (coef_start) begin
-      coef_payload_address <= ahb_hwdata[7:0];
+      coef_payload_address <= write_data[7:0];
     end
   end
 

@@ -9,7 +9,8 @@ module magway_reset (
   input  logic ahb_hresetn,
   output logic rst,
   output logic rst_port,
-  output logic hrst
+  output logic hrst,
+  output logic hresetn_synced
 );
 
   // --------------------------------------------------------------------------
@@ -50,8 +51,6 @@ module magway_reset (
   // fall of the port. Release follows the port in the same cycle, because the
   // fabric releases it in step with hclk and the manager may start a transfer
   // in the first cycle.
-  logic hresetn_synced;
-
   magway_sync u_hrst_sync (
     .clk (hclk),
     .d   (ahb_hresetn),

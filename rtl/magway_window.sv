@@ -11,7 +11,6 @@ module magway_window #(
 
   // Configuration
   input  logic [1:0]          cfg_format,
-  input  logic                cfg_sao_ahead,
   input  logic [3:0]          cfg_bit_depth,
   input  logic [2:0]          cfg_ctu_log2,
   input  logic [10:0]         cfg_width,
@@ -631,7 +630,6 @@ module magway_window #(
       .in_window    (neighbourhood),
       .in_chroma    (window_component != 2'd0),
       .in_format    (cfg_format),
-      .in_sao_ahead (cfg_sao_ahead),
       .in_bit_depth (cfg_bit_depth),
       .in_params    (lane_params[l]),
       .in_slot      (lane_slot[l]),
