@@ -73,8 +73,8 @@
     "seconds": null,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=sao",
-      "+test=cdef",
+      "+test=sao,sao_ahead",
+      "+test=cdef,cdef_rate",
       "+test=alf",
       "+test=alf_sao",
       "+test=sao_split",
@@ -82,7 +82,7 @@
       "+test=latency",
       "+test=workload",
       "+test=resets_compute",
-      "+test=resets_ahb",
+      "+test=resets_ahb,resets_ahb_data",
       "+test=receiver",
       "+test=coef_load"
     ]

@@ -257,6 +257,11 @@ def build_cases():
     cases.append(peak_case())
     cases.append(strong_cdef_case())
     cases.append(near_tie_case())
+    cases.append(sao_ahead_case())
+    cases.append(case_cdef("cdef_rate", 8, 1920, 16, 0, 1920, 127,
+                           "CDEF over a 1920-column stripe for the sustained rate of the lanes, picture edges on "
+                           "both sides"))
+    cases += reset_word_cases()
     return cases
 
 
@@ -392,6 +397,94 @@ def single_word_case(base):
                         note="The alf_small picture with store word %d changed (coefficient 0 of both halves "
                              "raised by 16), for a commit against the first beat" % index)
     raise AssertionError("no store word of alf_small changes its output")
+
+
+def sao_ahead_case():
+    """SAO stream with sao_ahead set, which only an ALF stream acts on, so the lanes still apply SAO."""
+    rng = random.Random(128)
+    pic = picture.Picture(24, 8, 8, 16, 128)
+    for plane in pic.planes:
+        for row in plane:
+            for x in range(len(row)):
+                row[x] = rng.randrange(64, 192)
+
+    # Edge classes 0 and 2 for luma, 1 and 3 for chroma
+    for (_, column), params in pic.params.items():
+        for plane in range(3):
+            edge_class = 2 * column + int(plane > 0)
+            params[plane].update(sao_type=2, sao_position=edge_class, offsets=[7, 3, -3, -7])
+
+    stripe = stream.Stripe(pic, FORMAT_SAO, True, 0, 24, [0] * 256)
+    assert stripe.reference()[0] != pic.planes[0], "SAO leaves every luma sample unchanged"
+    return dict(name="sao_ahead", picture=pic, format=FORMAT_SAO, sao_ahead=True, left=0, width=24,
+                store=[0] * 256, loads=[],
+                note="SAO stream with sao_ahead set, which only an ALF stream acts on, so the samples arrive in "
+                     "one beat a column and the lanes apply SAO: noise, edge offset in every CTU with offsets "
+                     "7, 3, -3 and -7, edge classes 0 and 2 for luma and 1 and 3 for chroma, picture edges on "
+                     "both sides")
+
+
+# ----------------------------------------------------------------------------
+# Commit cut by an AHB reset
+# ----------------------------------------------------------------------------
+
+# The commit of RESET_WORD_TARGET loses its address to an AHB reset, and the
+# write-data register of the manager shows one of RESET_WORD_LOST instead.
+# The picture uses every one of these words, so a commit that lands at a
+# lost address changes the picture.
+RESET_WORD_TARGET = 217
+RESET_WORD_LOST = (228, 0)
+
+
+def reset_word_cases():
+    """ALF picture whose chroma uses store word 217 in the first CTU column and 228 in the second, and
+    whose flat luma with sparse dots uses word 0 (class 0 of APS 0), before and after word 217 changes."""
+    rng = random.Random(129)
+    pic = picture.Picture(32, 16, 8, 16, 129)
+    for y in range(pic.height):
+        for x in range(pic.width):
+            pic.planes[0][y][x] = 128 + (rng.choice((-2, -1, 1, 2)) if rng.random() < 0.12 else 0)
+
+    # Word 0 has large coefficients, so that the dots of class-0 blocks change with it
+    store = [0] * 256
+    fill_store(rng, store, (0,), ())
+    store[0] = alf.encode_luma_word([rng.choice((-96, -64, 64, 96)) for _ in range(12)], [0] * 12)
+    for index in (RESET_WORD_TARGET, RESET_WORD_LOST[0]):
+        store[index] = alf.encode_chroma_word(random_filter(rng, 6), random_filter(rng, 6))
+    staged = alf.encode_chroma_word(random_filter(rng, 6), random_filter(rng, 6))
+
+    # Cb takes the even alternative of the word and Cr the odd one
+    first_filter = 8 * ((RESET_WORD_TARGET - 200) // 4) + 2 * ((RESET_WORD_TARGET - 200) % 4)
+    second_filter = 8 * ((RESET_WORD_LOST[0] - 200) // 4) + 2 * ((RESET_WORD_LOST[0] - 200) % 4)
+    for (_, column), params in pic.params.items():
+        for plane in range(3):
+            params[plane].update(alf_on=1, alf_filter=16 if plane == 0 else
+                                 (first_filter if column == 0 else second_filter) + plane - 1)
+
+    def east(words):
+        stripe = stream.Stripe(pic, FORMAT_ALF, False, 0, 32, words)
+        return stripe.east_beats(3, Stats(), check=False)
+
+    committed = list(store)
+    committed[RESET_WORD_TARGET] = staged
+    expected = (east(store), east(committed))
+    assert expected[0] != expected[1], "the staged word leaves the picture unchanged"
+    for lost in RESET_WORD_LOST:
+        for words in (store, committed):
+            wrong = list(words)
+            wrong[lost] = staged
+            assert east(wrong) not in expected, "a commit at word %d leaves the picture unchanged" % lost
+
+    note = ("ALF picture with chroma on store word %d (alternatives %d and %d of APS %d) in the first CTU column "
+            "and word %d in the second, and flat luma with sparse dots on APS 0, whose class 0 uses word 0"
+            % (RESET_WORD_TARGET, first_filter & 7, (first_filter & 7) + 1, first_filter >> 3, RESET_WORD_LOST[0]))
+    loads = [(index, store[index]) for index in range(256) if store[index]]
+    before = dict(name="alf_reset_word", picture=pic, format=FORMAT_ALF, sao_ahead=False, left=0, width=32,
+                  store=store, loads=loads, note=note + ", before word %d is committed again" % RESET_WORD_TARGET)
+    after = dict(before, name="alf_reset_word_new", store=committed,
+                 loads=[(index, committed[index]) for index in range(256) if committed[index]],
+                 note=note + ", after word %d is committed with new data" % RESET_WORD_TARGET)
+    return [before, after]
 
 
 # ----------------------------------------------------------------------------

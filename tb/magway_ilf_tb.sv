@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module magway_ilf_tb;
+module magway_ilf_tb #(
+    parameter int LANES = 3
+);
 
     // ========================================================================
     // Clocks and resets
@@ -85,7 +87,24 @@ module magway_ilf_tb;
     logic          ahb_hresp;
     logic [7:0]    scan_out;
 
+    // Write-data register of the AHB manager. A manager whose register
+    // resets asynchronously shows its reset value from the fall of
+    // ahb_hresetn until its next data phase.
+    logic [31:0]   manager_hwdata;
+    bit            hwdata_reset_on    = 0;
+    logic [31:0]   hwdata_reset_value = '0;
+
+    assign ahb_hwdata = hwdata_reset_on ? hwdata_reset_value : manager_hwdata;
+
+    // The sign-off bench must keep the design's parameters, so only a build
+    // that defines BENCH_LANES passes LANES down, as the 4-lane bench does.
+`ifdef BENCH_LANES
+    magway_ilf #(
+        .LANES (LANES)
+    ) dut (
+`else
     magway_ilf dut (
+`endif
         .clk            (clk),
         .rst_n          (rst_n),
         .hclk           (hclk),
@@ -137,7 +156,7 @@ module magway_ilf_tb;
         .hsize     (ahb_hsize),
         .hburst    (ahb_hburst),
         .hprot     (ahb_hprot),
-        .hwdata    (ahb_hwdata),
+        .hwdata    (manager_hwdata),
         .hready    (ahb_hready),
         .hrdata    (ahb_hrdata),
         .hreadyout (ahb_hreadyout),
@@ -226,6 +245,7 @@ module magway_ilf_tb;
     logic [127:0]  expect_words [];
     logic [127:0]  alternative_words [];
     logic [127:0]  received_words [];
+    longint        received_cycles [];
     int            west_count    = 0;
     int            ctu_count     = 0;
     int            expect_count  = 0;
@@ -457,7 +477,8 @@ module magway_ilf_tb;
                     fail($sformatf("%s: beat %0d beyond the %0d expected: %s",
                                    case_name, expect_index, expect_count, beat_text(pix_out_data)));
             end else begin
-                received_words[expect_index] = pix_out_data;
+                received_words[expect_index]  = pix_out_data;
+                received_cycles[expect_index] = cycle - 1;
                 if (pix_out_data != expect_words[expect_index]) begin
                     mismatches++;
                     if (!alternative_on && mismatches <= 5) begin
@@ -841,6 +862,7 @@ module magway_ilf_tb;
     task automatic start_picture();
         @(negedge clk);
         received_words         = new[expect_count];
+        received_cycles        = new[expect_count];
         expect_index           = 0;
         mismatches             = 0;
         alternative_mismatches = 0;
@@ -1038,6 +1060,7 @@ module magway_ilf_tb;
     // Checker state for the picture that the restarted senders deliver
     task automatic restart_checking();
         received_words         = new[expect_count];
+        received_cycles        = new[expect_count];
         expect_index           = 0;
         mismatches             = 0;
         alternative_mismatches = 0;
@@ -1699,6 +1722,171 @@ module magway_ilf_tb;
         play("alf_small", 0, "alf_small after every commit was cut by an AHB reset");
     endtask
 
+    // An AHB reset falls in the data phase of a COEF_ADDR write, and the
+    // manager's write-data register resets with it to a store word that the
+    // picture uses (228, chroma of the second CTU column) or to zero (luma
+    // class 0 of APS 0). The commit of word 217 may land or not, and no
+    // other word may change.
+    task automatic test_resets_ahb_data();
+        logic [135:0]  changed [$];
+        logic [135:0]  original [$];
+        logic [31:0]   control;
+        logic [31:0]   width;
+        logic [31:0]   reset_values [2];
+
+        reset_values = '{32'd228, 32'd0};
+        play("alf_reset_word", 1, "alf_reset_word reference");
+        coefficient_changes("alf_reset_word_new", changed, original);
+        if (changed.size() != 1) begin
+            fail($sformatf("alf_reset_word_new changes %0d coefficient words, and this test needs exactly one",
+                           changed.size()));
+            finish_run();
+        end
+
+        foreach (reset_values[v]) begin
+            for (int hold = 3; hold <= 4; hold++) begin
+                string label;
+
+                label = $sformatf("alf_reset_word after an AHB reset in the data phase of the commit of word %0d (HWDATA %0d, held %0d edges)",
+                                  changed[0][135:128], reset_values[v], hold);
+                configure("alf_reset_word");
+                control = 32'h0;
+                width   = WIDTH_RESET;
+                foreach (case_regs[i]) begin
+                    if (case_regs[i][43:32] == REG_CONTROL)
+                        control = case_regs[i][31:0];
+                    if (case_regs[i][43:32] == REG_WIDTH)
+                        width = case_regs[i][31:0];
+                end
+
+                write_expect(REG_COEF_DATA0, changed[0][31:0],   OKAY, "staging");
+                write_expect(REG_COEF_DATA1, changed[0][63:32],  OKAY, "staging");
+                write_expect(REG_COEF_DATA2, changed[0][95:64],  OKAY, "staging");
+                write_expect(REG_COEF_DATA3, changed[0][127:96], OKAY, "staging");
+                cut_commit(changed[0][135:128], reset_values[v], hold, control, width, label);
+                wait_configured(label);
+                stop_on_error();
+
+                load_alternative("alf_reset_word_new");
+                alternative_on = 1;
+                start_picture();
+                wait_picture(label);
+            end
+        end
+    endtask
+
+    // Edge n takes the address phase of the commit. Between edges n and n+1
+    // ahb_hresetn falls, HTRANS goes IDLE and HWDATA shows reset_value. The
+    // reset is held for hold edges and released in step with hclk, and the
+    // registers are read and written again from the first cycle after it.
+    task automatic cut_commit(input logic [7:0] address, input logic [31:0] reset_value, input int hold,
+                              input logic [31:0] control, input logic [31:0] width, input string label);
+        u_ahb.set_transfer(0, REG_COEF_ADDR, 1'b1, {24'd0, address});
+        @(posedge hclk);
+        fork
+            u_ahb.start(1);
+        join_none
+        @(posedge hclk);
+        #(hclk_period_ns * 0.4);
+        ahb_hresetn        = 1'b0;
+        hwdata_reset_value = reset_value;
+        hwdata_reset_on    = 1;
+        hclk_cycles(hold);
+
+        // The AHB monitor does not follow a data phase that begins at the
+        // first edge after a reset of 3 edges, so that transfer is a read,
+        // which has no wait states.
+        u_ahb.set_transfer(0, REG_CONTROL, 1'b0, 32'h0);
+        u_ahb.set_transfer(1, REG_WIDTH,   1'b0, 32'h0);
+        u_ahb.set_transfer(2, REG_CONTROL, 1'b1, control);
+        u_ahb.set_transfer(3, REG_WIDTH,   1'b1, width);
+        u_ahb.set_transfer(4, REG_CONTROL, 1'b0, 32'h0);
+        u_ahb.set_transfer(5, REG_WIDTH,   1'b0, 32'h0);
+        ahb_hresetn <= #(u_ahb.DRIVE_DELAY) 1'b1;
+        fork
+            begin
+                @(posedge hclk);
+                #(u_ahb.DRIVE_DELAY);
+                hwdata_reset_on = 0;
+            end
+        join_none
+        u_ahb.start(6);
+        check_sequence({label, ", registers from the first cycle after it"}, 6,
+                       '{OKAY, OKAY, OKAY, OKAY, OKAY, OKAY}, '{32'h0, WIDTH_RESET, 32'h0, 32'h0, control, width},
+                       '{1, 1, 0, 0, 1, 1});
+    endtask
+
+    // Beats of a CDEF stream at full rate, window by window. A window is a
+    // run of luma or of chroma beats less RATE_MARGIN beats at each end, so
+    // that the turns between bands stay outside it. Inside it the block must
+    // send a beat in every cycle.
+    localparam int RATE_MARGIN = 64;
+
+    task automatic test_cdef_rate();
+        int      first;
+        int      low;
+        int      high;
+        int      windows;
+        string   component;
+        longint  cycles;
+        longint  total_beats;
+        longint  total_cycles;
+        longint  total_samples;
+
+        west_gap_percent = 0;
+        ctu_gap_percent  = 0;
+        set_drain(DRAIN_AT_ONCE);
+        if (u_receiver.entries != 16) begin
+            fail($sformatf("cdef_rate: the receiver has %0d entries, and the rate is specified with 16",
+                           u_receiver.entries));
+            finish_run();
+        end
+        configure("cdef_rate");
+        if (expect_words[0][99:96] != 4'((1 << LANES) - 1)) begin
+            fail($sformatf("cdef_rate: the case fills lanes %b, and the bench has %0d lanes",
+                           expect_words[0][99:96], LANES));
+            finish_run();
+        end
+        start_picture();
+        wait_picture("cdef_rate");
+
+        windows       = 0;
+        total_beats   = 0;
+        total_cycles  = 0;
+        total_samples = 0;
+        first         = 0;
+        for (int i = 1; i <= expect_count; i++) begin
+            if (i < expect_count && (expect_words[i][101:100] == 2'd0) == (expect_words[first][101:100] == 2'd0))
+                continue;
+            if (expect_words[first][101:100] == 2'd0)
+                component = "luma";
+            else
+                component = "chroma";
+            low   = first + RATE_MARGIN;
+            high  = i - 1 - RATE_MARGIN;
+            first = i;
+            if (high <= low)
+                continue;
+
+            cycles = received_cycles[high] - received_cycles[low] + 1;
+            windows++;
+            total_beats  += high - low + 1;
+            total_cycles += cycles;
+            for (int b = low; b <= high; b++)
+                total_samples += $countones(received_words[b][99:96]);
+            $display("cdef_rate: %s beats %0d to %0d in %0d cycles, %.3f beats a cycle",
+                     component, low, high, cycles, real'(high - low + 1) / real'(cycles));
+            if (cycles > high - low + 1)
+                fail($sformatf("cdef_rate: %s beats %0d to %0d took %0d cycles, %0d more than one beat a cycle",
+                               component, low, high, cycles, cycles - (high - low + 1)));
+        end
+        if (windows == 0)
+            fail("cdef_rate: the case has no band long enough for a window");
+        else
+            $display("cdef_rate: %0d lanes, %0d beats in %0d cycles over %0d windows, %.3f Gsample/s",
+                     LANES, total_beats, total_cycles, windows, total_samples / (total_cycles * period_ns));
+    endtask
+
     task automatic check_sequence(input string label, input int count, input int responses [6],
                                   input logic [31:0] values [6], input bit compare [6]);
         for (int i = 0; i < count; i++) begin
@@ -2195,6 +2383,8 @@ module magway_ilf_tb;
     end
 
     initial begin
+        int first;
+
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("cases=%s", cases_folder));
@@ -2218,24 +2408,40 @@ module magway_ilf_tb;
         read_expect(REG_WIDTH, WIDTH_RESET, "WIDTH after power-on");
         read_expect(REG_COEF_ADDR, 32'h0, "COEF_ADDR after power-on");
 
-        case (test_name)
-            "sao":            test_sao();
-            "cdef":           test_data("cdef", "cdef10", "cdef12", "cdef_strong");
-            "alf":            test_alf();
-            "alf_sao":        test_alf_sao();
-            "sao_split":      test_data("sao_split");
-            "wide":           test_data("wide");
-            "latency":        test_latency();
-            "workload":       test_workload();
-            "resets_compute": test_resets_compute();
-            "resets_ahb":     test_resets_ahb();
-            "receiver":       test_receiver();
-            "coef_load":      test_coef_load();
-            default:          fail($sformatf("no test named %s", test_name));
-        endcase
+        // A run may list several tests, separated by commas, which follow one
+        // another after the one power-on reset. The sign-off command takes at
+        // most twelve runs of the bench.
+        first = 0;
+        for (int i = 0; i <= test_name.len(); i++) begin
+            if (i == test_name.len() || test_name[i] == ",") begin
+                run_test(test_name.substr(first, i - 1));
+                first = i + 1;
+            end
+        end
 
         clk_cycles(20);
         finish_run();
     end
+
+    task automatic run_test(input string name);
+        case (name)
+            "sao":             test_sao();
+            "cdef":            test_data("cdef", "cdef10", "cdef12", "cdef_strong");
+            "alf":             test_alf();
+            "alf_sao":         test_alf_sao();
+            "sao_split":       test_data("sao_split");
+            "wide":            test_data("wide");
+            "latency":         test_latency();
+            "workload":        test_workload();
+            "resets_compute":  test_resets_compute();
+            "resets_ahb":      test_resets_ahb();
+            "receiver":        test_receiver();
+            "coef_load":       test_coef_load();
+            "sao_ahead":       test_data("sao_ahead");
+            "cdef_rate":       test_cdef_rate();
+            "resets_ahb_data": test_resets_ahb_data();
+            default:           fail($sformatf("no test named %s", name));
+        endcase
+    endtask
 
 endmodule
