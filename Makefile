@@ -74,7 +74,7 @@ route: cts
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) \
 	  $(if $(DRT_END_ITER),DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITER)) route
 
-# The final database, GDS and DEF are the finished block's until the ECO
+# The routed database, GDS and DEF are the finished block's until the ECO
 # round has run on this routed block; from then on they are the round's.
 # (Run 019: a later 'make check-routed' remade the finished block's GDS
 # and, comparing dates only, copied it over the round's.)
@@ -82,10 +82,10 @@ finish: route
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) \
 	  $(if $(DRT_END_ITER),DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITER)) finish
 	@if [ $(ECO_RESULTS)/6_final.odb -nt $(RESULTS)/6_1_fill.odb ]; then \
-	  echo "The ECO round's database, GDS and DEF stand as the final ones"; \
+	  echo "The ECO round's database, GDS and DEF stand as the routed ones"; \
 	else \
 	  for kind in odb gds def; do \
-	    cmp -s $(RESULTS)/6_final.$$kind $(WORK)/final.$$kind || cp $(RESULTS)/6_final.$$kind $(WORK)/final.$$kind; \
+	    cmp -s $(RESULTS)/6_final.$$kind $(WORK)/routed.$$kind || cp $(RESULTS)/6_final.$$kind $(WORK)/routed.$$kind; \
 	  done; \
 	fi
 
@@ -93,8 +93,8 @@ finish: route
 # ECO round on the routed block, in a flow variant of its own
 # ----------------------------------------------------------------------------
 
-# The round's database and GDS then stand as the block's final ones, which
-# the views and the sign-off read
+# The round's database, GDS and DEF then stand as the block's routed ones,
+# on which the supply stacks are drawn
 
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/magway_ilf/eco
 ECO_EDIT    ?=
@@ -126,8 +126,64 @@ eco: finish
 	  $(ORFS_ECO) do-6_report do-gds; \
 	fi
 	@for kind in odb gds def; do \
-	  cmp -s $(ECO_RESULTS)/6_final.$$kind $(WORK)/final.$$kind || cp $(ECO_RESULTS)/6_final.$$kind $(WORK)/final.$$kind; \
+	  cmp -s $(ECO_RESULTS)/6_final.$$kind $(WORK)/routed.$$kind || cp $(ECO_RESULTS)/6_final.$$kind $(WORK)/routed.$$kind; \
 	done
+
+# ----------------------------------------------------------------------------
+# Supply stacks at open rail ends, on the routed block
+# ----------------------------------------------------------------------------
+
+# The stacks are planned from the routed DEF, drawn on the routed database,
+# checked by the router's checker over the SRAM end and the east edge, and
+# drawn again without any stack that has a marker beside it. The second
+# drawing must leave no marker beside a stack. The result is the block's
+# final database, GDS and DEF. The stage is redone when its scripts or the
+# routed database change in content.
+STACKS         := $(WORK)/stacks
+STACKS_RESULTS := $(ORFS_WORK)/results/asap7/magway_ilf/stacks
+STACKS_INPUTS   = eco/ir_feed_plan.py eco/ir_feeds.tcl eco/ir_feed_prune.py eco/ir_check.tcl
+IR_LEFS         = $(foreach lef,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7*.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef,--lef $(lef))
+IR_TCL          = openroad -no_init -exit -threads $(NUM_CORES)
+ORFS_STACKS     = $(subst FLOW_VARIANT=eco,FLOW_VARIANT=stacks,$(ORFS_ECO))
+
+# Router checker in four boxes side by side, one report a box, then joined
+IR_BOXES = 0,0,132000,72000 0,71000,132000,143000 0,142000,132000,213840 296000,0,316224,213840
+define ir_check
+  ( for box in $(IR_BOXES); do \
+    IR_CHECK_DB=$(1) IR_CHECK_BOX="$${box//,/ }" IR_CHECK_REPORT=$(2).$$box.rpt \
+      openroad -no_init -exit -threads 3 eco/ir_check.tcl > $(2).$$box.log 2>&1 & \
+  done; \
+  wait; \
+  for box in $(IR_BOXES); do \
+    test -f $(2).$$box.rpt || { echo "ir_check: no report for box $$box"; exit 1; }; \
+  done; \
+  cat $(foreach box,$(IR_BOXES),$(2).$(box).rpt) > $(2) )
+endef
+
+.PHONY: stacks
+
+stacks: eco
+	@mkdir -p $(STACKS) $(STACKS_RESULTS)
+	@sum=$$(sha256sum $(STACKS_INPUTS) $(WORK)/routed.odb | sha256sum | cut -d' ' -f1); \
+	if [ -f $(WORK)/final.odb ] && [ "$$(cat $(STACKS)/inputs.sha 2>/dev/null)" = "$$sum" ]; then \
+	  echo "Supply stacks are up to date"; \
+	else \
+	  rm -f $(STACKS)/inputs.sha $(STACKS)/trial.drc* $(STACKS)/feeds.drc* && \
+	  python3 eco/ir_feed_plan.py $(WORK)/routed.def $(IR_LEFS) --out $(STACKS)/plan.json | tee $(STACKS)/plan.log && \
+	  IR_IN_DB=$(WORK)/routed.odb IR_FEED_PLAN=$(STACKS)/plan.json IR_OUT_DB=$(STACKS)/trial.odb \
+	    $(IR_TCL) eco/ir_feeds.tcl > $(STACKS)/trial.log 2>&1 && \
+	  $(call ir_check,$(STACKS)/trial.odb,$(STACKS)/trial.drc) && \
+	  python3 eco/ir_feed_prune.py $(STACKS)/plan.json $(STACKS)/trial.drc --out $(STACKS)/feeds.json | tee -a $(STACKS)/plan.log && \
+	  IR_IN_DB=$(WORK)/routed.odb IR_FEED_PLAN=$(STACKS)/feeds.json IR_OUT_DB=$(STACKS_RESULTS)/6_1_fill.odb \
+	    $(IR_TCL) eco/ir_feeds.tcl > $(STACKS)/feeds.log 2>&1 && \
+	  $(call ir_check,$(STACKS_RESULTS)/6_1_fill.odb,$(STACKS)/feeds.drc) && \
+	  python3 eco/ir_feed_prune.py $(STACKS)/feeds.json $(STACKS)/feeds.drc --strict | tee -a $(STACKS)/plan.log && \
+	  cp $(ECO_RESULTS)/6_1_fill.sdc $(STACKS_RESULTS)/6_1_fill.sdc && \
+	  $(ORFS_STACKS) do-6_report do-gds && \
+	  for kind in odb gds def; do cp $(STACKS_RESULTS)/6_final.$$kind $(WORK)/final.$$kind || exit 1; done && \
+	  echo $$sum > $(STACKS)/inputs.sha; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -137,7 +193,7 @@ VIEWS := $(WORK)/views
 VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(STAGE)/flow/views.tcl VIEW_DIR=$(VIEWS) \
   FINAL_DB=$(WORK)/final.odb FUNC_SDC=$(STAGE)/constraints/magway_ilf.func.sdc
 
-views: eco
+views: stacks
 	@mkdir -p $(VIEWS)
 	@if [ $(VIEWS)/views.done -nt $(WORK)/final.odb ] && [ $(VIEWS)/views.done -nt $(STAGE)/flow/views.tcl ]; then \
 	  echo "Views are up to date"; \
@@ -156,97 +212,6 @@ views: eco
 	fi
 
 # ----------------------------------------------------------------------------
-# Release 1.1: supply stacks at open rail ends, on release 1.0's database
-# ----------------------------------------------------------------------------
-
-# The stacks are planned from release 1.0's routed DEF, drawn on its final
-# database, checked by the router's checker over the SRAM end and the east
-# edge, and drawn again without any stack that has a marker beside it. The
-# second drawing must leave no marker beside a stack. The stage is redone
-# when its scripts or release 1.0's database change in content.
-R11         := $(WORK)/r11
-R11_RESULTS := $(ORFS_WORK)/results/asap7/magway_ilf/r11
-R11_INPUTS   = eco/ir_feed_plan.py eco/ir_feeds.tcl eco/ir_feed_prune.py eco/ir_check.tcl
-IR_LEFS      = $(foreach lef,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7*.lef) \
-  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef,--lef $(lef))
-IR_TCL       = openroad -no_init -exit -threads $(NUM_CORES)
-ORFS_R11     = $(subst FLOW_VARIANT=eco,FLOW_VARIANT=r11,$(ORFS_ECO))
-
-# Router checker in four boxes side by side, one report a box, then joined
-IR_BOXES = 0,0,132000,72000 0,71000,132000,143000 0,142000,132000,213840 296000,0,316224,213840
-define ir_check
-  ( for box in $(IR_BOXES); do \
-    IR_CHECK_DB=$(1) IR_CHECK_BOX="$${box//,/ }" IR_CHECK_REPORT=$(2).$$box.rpt \
-      openroad -no_init -exit -threads 3 eco/ir_check.tcl > $(2).$$box.log 2>&1 & \
-  done; \
-  wait; \
-  for box in $(IR_BOXES); do \
-    test -f $(2).$$box.rpt || { echo "ir_check: no report for box $$box"; exit 1; }; \
-  done; \
-  cat $(foreach box,$(IR_BOXES),$(2).$(box).rpt) > $(2) )
-endef
-
-.PHONY: eco-ir views-r11 signoff-r11 checks-r11
-
-eco-ir: eco
-	@mkdir -p $(R11) $(R11_RESULTS)
-	@sum=$$(sha256sum $(R11_INPUTS) $(WORK)/final.odb | sha256sum | cut -d' ' -f1); \
-	if [ -f $(R11)/final.odb ] && [ "$$(cat $(R11)/inputs.sha 2>/dev/null)" = "$$sum" ]; then \
-	  echo "IR-drop ECO is up to date"; \
-	else \
-	  rm -f $(R11)/inputs.sha $(R11)/trial.drc* $(R11)/feeds.drc* && \
-	  python3 eco/ir_feed_plan.py $(WORK)/final.def $(IR_LEFS) --out $(R11)/plan.json | tee $(R11)/plan.log && \
-	  IR_IN_DB=$(WORK)/final.odb IR_FEED_PLAN=$(R11)/plan.json IR_OUT_DB=$(R11)/trial.odb \
-	    $(IR_TCL) eco/ir_feeds.tcl > $(R11)/trial.log 2>&1 && \
-	  $(call ir_check,$(R11)/trial.odb,$(R11)/trial.drc) && \
-	  python3 eco/ir_feed_prune.py $(R11)/plan.json $(R11)/trial.drc --out $(R11)/feeds.json | tee -a $(R11)/plan.log && \
-	  IR_IN_DB=$(WORK)/final.odb IR_FEED_PLAN=$(R11)/feeds.json IR_OUT_DB=$(R11_RESULTS)/6_1_fill.odb \
-	    $(IR_TCL) eco/ir_feeds.tcl > $(R11)/feeds.log 2>&1 && \
-	  $(call ir_check,$(R11_RESULTS)/6_1_fill.odb,$(R11)/feeds.drc) && \
-	  python3 eco/ir_feed_prune.py $(R11)/feeds.json $(R11)/feeds.drc --strict | tee -a $(R11)/plan.log && \
-	  cp $(ECO_RESULTS)/6_1_fill.sdc $(R11_RESULTS)/6_1_fill.sdc && \
-	  $(ORFS_R11) do-6_report do-gds && \
-	  for kind in odb gds def; do cp $(R11_RESULTS)/6_final.$$kind $(R11)/final.$$kind || exit 1; done && \
-	  echo $$sum > $(R11)/inputs.sha; \
-	fi
-
-R11_VIEWS := $(R11)/views
-R11_VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(STAGE)/flow/views.tcl VIEW_DIR=$(R11_VIEWS) \
-  FINAL_DB=$(R11)/final.odb FUNC_SDC=$(STAGE)/constraints/magway_ilf.func.sdc
-
-views-r11: eco-ir
-	@mkdir -p $(R11_VIEWS)
-	@if [ $(R11_VIEWS)/views.done -nt $(R11)/final.odb ] && [ $(R11_VIEWS)/views.done -nt $(STAGE)/flow/views.tcl ]; then \
-	  echo "Release 1.1 views are up to date"; \
-	else \
-	  rm -f $(R11_VIEWS)/views.done && \
-	  $(R11_VIEW_RUN) VIEW=lef RUN_LOG_NAME_STEM=r11_view_lef && \
-	  python3 scripts/check_lef_tracks.py $(R11_VIEWS)/magway_ilf.lef && \
-	  $(R11_VIEW_RUN) VIEW=netlist RUN_LOG_NAME_STEM=r11_view_netlist && \
-	  for corner in slow fast; do \
-	    $(R11_VIEW_RUN) VIEW=liberty VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=r11_view_liberty_$$corner || exit 1; \
-	    $(R11_VIEW_RUN) VIEW=spef VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=r11_view_spef_$$corner || exit 1; \
-	  done && \
-	  cp $(R11)/final.gds $(R11_VIEWS)/magway_ilf.gds && \
-	  cp constraints/magway_ilf.func.sdc constraints/magway_ilf.shift.sdc $(R11_VIEWS)/ && \
-	  touch $(R11_VIEWS)/views.done; \
-	fi
-
-# The project's own checks on release 1.1's layout
-checks-r11: views-r11
-	@status=0; \
-	CHECK_DB=$(R11)/final.odb FLOW_CONFIG=$(STAGE)/flow/config.mk \
-	  openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl 2>&1 | tee $(R11)/check_routed.log || status=1; \
-	python3 scripts/check_routed_tracks.py $(R11)/final.def 2>&1 | tee -a $(R11)/check_routed.log || status=1; \
-	$(MAKE) --no-print-directory check-scan check-x check-vt check-clock check-lef-placement CHECKS=build/checks-r11 \
-	  SCAN_DB=$(R11)/final.odb VT_DB=$(R11)/final.odb CLOCK_DB=$(R11)/final.odb \
-	  CLOCK_SPEF=$(R11_VIEWS)/magway_ilf.slow.spef LEF_VIEW=$(R11_VIEWS)/magway_ilf.lef || status=1; \
-	exit $$status
-
-signoff-r11: views-r11
-	signoff run signoff/magway_ilf_r11.toml
-
-# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -257,7 +222,7 @@ check-floorplan: place
 signoff-early: place
 	signoff run signoff/magway_ilf.toml --early $(WORK)/placed.odb
 
-check-routed: eco
+check-routed: stacks
 	CHECK_DB=$(WORK)/final.odb FLOW_CONFIG=$(STAGE)/flow/config.mk \
 	  openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl 2>&1 | tee $(WORK)/check_routed.log
 	python3 scripts/check_routed_tracks.py $(WORK)/final.def 2>&1 | tee -a $(WORK)/check_routed.log
@@ -286,16 +251,14 @@ model:
 # ----------------------------------------------------------------------------
 
 # Everything from a clean checkout: the flow to GDS, the ECO round, the
-# hand-off views, the sign-off command on the routed block and the project's
-# own checks, for release 1.0 and then for release 1.1 on its database. The checks run whatever the command's verdict, and the target
-# fails if either does.
+# supply stacks, the hand-off views, the sign-off command on the final block
+# and the project's own checks. The checks run whatever the command's
+# verdict, and the target fails if either does.
 signoff: views
 	@status=0; \
 	signoff run signoff/magway_ilf.toml || status=1; \
 	$(MAKE) --no-print-directory check-routed check-scan check-x check-vt check-clock \
-	  CLOCK_DB=$(WORK)/final.odb || status=1; \
-	$(MAKE) --no-print-directory signoff-r11 || status=1; \
-	$(MAKE) --no-print-directory checks-r11 || status=1; \
+	  check-scan-en check-lef-placement || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -318,9 +281,13 @@ ci: ci-signoff
 	! python3 scripts/check_routed_tracks.py tests/cases/routed_tracks/m7_jog.def > /dev/null
 	python3 eco/ir_feed_prune.py tests/cases/ir_feeds/plan.json tests/cases/ir_feeds/marker_apart.rpt --strict
 	! python3 eco/ir_feed_prune.py tests/cases/ir_feeds/plan.json tests/cases/ir_feeds/marker_beside.rpt --strict > /dev/null
-	python3 eco/feed_points.py | cmp - signoff/magway_ilf_r11.sources.toml
-	signoff validate signoff/magway_ilf_r11.toml
+	python3 eco/feed_points.py | cmp - signoff/magway_ilf.sources.toml
+	$(MAKE) --no-print-directory bench-lanes4
 	$(MAKE) --no-print-directory ci-flow BUILD=build/ci $(CI_PLACE)
+	$(MAKE) --no-print-directory check-scan-en CHECKS=build/ci/checks SCAN_EN_DB=build/ci/placed.odb \
+	  SCAN_EN_SPEF= SCAN_EN_TREE=0
+	! $(MAKE) --no-print-directory check-scan-en CHECKS=build/ci/checks-bad SCAN_EN_DB=build/ci/placed.odb \
+	  SCAN_EN_SPEF= SCAN_EN_TREE=0 SCAN_EN_SDC=tests/cases/scan_en_hold/shift_clk_only.sdc > /dev/null
 
 # ----------------------------------------------------------------------------
 # Project checks beside the sign-off command

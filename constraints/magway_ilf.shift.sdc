@@ -90,11 +90,11 @@ set_output_delay {*}$hclk_reference -min 0    $hclk_out
 # ----------------------------------------------------------------------------
 
 # scan_en is one tester signal for both domains, with an input delay against
-# each clock. Each domain's scan selects are timed, setup and hold, against
-# their own clock's delay, so the other clock's launch toward them is not a
-# path of this mode.
-set_false_path -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+# each clock, so that its setup and hold at each domain's scan selects are
+# checked against that domain's clock. Taken against the other clock it is a
+# crossing, bounded here to the shift period less its setup uncertainty.
+set_max_delay -ignore_clock_latency 9925 -from [get_ports scan_en] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency 9925 -from [get_ports scan_en] -to [get_clocks clk]
 
 # No chain crosses domains, and the two shift clocks are not related, so
 # paths that cross are bounded to the functional clk period

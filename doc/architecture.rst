@@ -217,9 +217,14 @@ chain captures on a later clock than it launches on. Clock gates are ASAP7 ICG c
 a wrapper, with their test enable driven from ``test_mode``, and gate the
 column delay, window, lanes and line-buffer staging.
 
-The fakeram inputs need 50 ps of hold at every corner. The clock pins of the
-six macros are therefore scheduled about 30 ps ahead of the registers around
-them, which also lengthens the read path by that amount.
+The fakeram inputs need 50 ps of hold at every corner, so the clock pins of
+the six macros are scheduled ahead of the registers around them. The flow
+aims each pin 50 ps ahead of the ``clk`` register mean at FF with placement
+parasitics, and feeds it from the net of the ungated tree that comes nearest
+that aim, so the lead is what the nearest net gives. The released layout
+has a lead of 73.4 to 136.2 ps at SS and 47.0 to 83.5 ps at FF (run 021,
+:doc:`integration` section 4.1). The lead comes off the setup of every
+register-to-SRAM path, and the SRAM read paths gain it.
 
 The port budgets count from the registers' mean clock arrival, so each
 register on a port path must lie within 5% of the period of that mean at

@@ -49,9 +49,11 @@ The first review found the faults R1 to R10.
                                                                    else ERROR
    R8    medium    262 by 175 um is 49.9% and too low for two      Core height from the macro stack, width from 52%    Floorplan check
                    stacked 84 um macros with row halos             utilization
-   R9    medium    Fakeram inputs need 50 ps of hold, about 2,900  Macro clock pins scheduled about 30 ps ahead of     FF hold report after the
-                   hold buffers with a balanced tree               their registers, remaining hold buffers budgeted    clock tree (runs 010,
-                                                                                                                       012, 013, 015 and 019)
+   R9    medium    Fakeram inputs need 50 ps of hold, about 2,900  Macro clock pins scheduled ahead of their           FF hold report after the
+                   hold buffers with a balanced tree               registers, remaining hold buffers budgeted. The     clock tree (runs 010,
+                                                                   released layout's lead is 73.4 to 136.2 ps at SS    012, 013, 015 and 019),
+                                                                   and 47.0 to 83.5 ps at FF, and comes off the setup  ``make check-clock``
+                                                                   of every register-to-SRAM path                      (run 021)
    R10   medium    2,048 filtered columns plus context need 2,056  A stripe as dealt, context included, is at most     ``wide``
                    columns of line buffer                          2,048 luma columns
    ====  ========  ==============================================  ==================================================  ========================
@@ -126,6 +128,34 @@ faults E1 to E4.
    E4    medium    A change called metal only with the placement   ``base_layers`` is kept in the ``[frozen]`` table,  ``frozen``
                    kept still lets a tap or fill cell be swapped   so every cell, fill and tap stays the same in the   (``base_layers``) (run
                    or added unseen                                 same place                                          023)
+   ====  ========  ==============================================  ==================================================  ========================
+
+The cases F1 to F5 were found in release 1.1 and are mended in release 2.0,
+which is laid out again from its RTL.
+
+.. table:: Faults found in release 1.1
+
+   ====  ========  ==============================================  ==================================================  ========================
+   ID    Severity  Failing case                                    Fix                                                 Covered by
+   ====  ========  ==============================================  ==================================================  ========================
+   F1    high      An SAO stream with ``sao_ahead`` set            The lanes apply SAO in every SAO stream, and        ``sao_ahead``
+                   (``CONTROL`` = 0x004) is sent east unfiltered,  ``sao_ahead`` acts in ALF streams only
+                   since no unit applies SAO to it
+   F2    high      At 4 lanes a CDEF stream takes 20 cycles for    The direction search keeps up with the lanes at 4   ``cdef_rate`` at 4 lanes
+                   each block's 16 beats (3.63 instead of 4.24     lanes. The 3-lane search is unchanged               (``make bench-lanes4``)
+                   Gsample/s), since the direction search drains
+                   a block in 11 cycles after its 8 columns
+   F3    high      ``ahb_hresetn`` asserted in the data phase of   A write holds its data from the data phase and      ``resets_ahb_data``
+                   a ``COEF_ADDR`` write commits the staged words  starts its crossing only once the synchronized
+                   to the address that the manager's reset puts    reset shows the pin still high at the next edge
+                   on ``HWDATA`` (228 or 0)
+   F4    medium    In mode ``shift`` the hold of ``scan_en`` at    ``scan_en`` has a budget against ``hclk`` as well,  ``make check-scan-en``,
+                   the 210 scan selects of ``hclk`` falls under    and each domain's scan selects are timed against    sign-off ``slack``
+                   the crossing's hold exception and is not        their own clock
+                   checked
+   F5    low       The SRAM clock lead is given as about 30 ps,    The lead of the released layout is stated, and      ``make check-clock``
+                   and the released layout has 47.0 to 83.5 ps     that it comes off the setup of every
+                   at FF                                           register-to-SRAM path
    ====  ========  ==============================================  ==================================================  ========================
 
 2 Cases That Held

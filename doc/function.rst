@@ -400,6 +400,13 @@ beats.
                                                                                 thresholds on and beside their steps
    ``cdef_strong``  CDEF                    12     64   256   16    2,064       Variance clamp, strengths above 180 with
                                                                                 secondary code 3, large corrections
+   ``sao_ahead``    SAO, ``sao_ahead`` set  8      16   24    8     96          Edge offsets with ``sao_ahead`` set, which an
+                                                                                SAO stream does not act on
+   ``cdef_rate``    CDEF                    8      64   1920  16    15,360      Sustained rate of the lanes over a whole stripe
+   ``alf_reset_``   ALF                     8      16   32    16    272         Chroma on store words 217 and 228, luma class 0
+   ``word``                                                                     on word 0, with word 217 as before an AHB reset
+   ``alf_reset_``   ALF                     8      16   32    16    272         The same with word 217 newly committed
+   ``word_new``
    ===============  ======================  =====  ===  ====  ====  ==========  =================================================
 
 The exact sample of ``alf_sao`` is luma row 13, output column 45: a

@@ -247,8 +247,12 @@ the reset synchronizer, and the top must drive it without glitches.
 
 The budgets of mode ``shift`` are given below, from
 ``constraints/magway_ilf.shift.sdc``. Both clocks run at 10 ns and
-``test_mode`` is held high. ``scan_en`` is timed against both clocks, so that
-its change between shift and capture reaches every scan flop in time.
+``test_mode`` is held high. ``scan_en`` has a budget against each clock, and
+its setup and hold are checked at the scan selects of each domain against
+that domain's clock, so that its change between shift and capture reaches
+every scan flop in time and not too early. Taken against one clock toward
+the other domain's scan selects, ``scan_en`` is a crossing, bounded to the
+shift period less its setup uncertainty and without a hold check.
 
 .. table:: Port budgets, mode ``shift`` (10 ns on both clocks)
 
@@ -263,9 +267,9 @@ its change between shift and capture reaches every scan flop in time.
 6 Resets
 ========
 
-Each clock domain has its own active-low reset, listed below. Every register
-has a synchronous reset, because no ASAP7 scan flop has an asynchronous one,
-so each clock must run while its reset is asserted.
+Each clock domain has its own active-low reset, listed below. Every reset is
+synchronous, because no ASAP7 scan flop has an asynchronous one, so each
+clock must run while its reset is asserted.
 
 .. table:: Resets
 

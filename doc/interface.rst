@@ -248,8 +248,12 @@ credit per cycle. The link protocol is shown below.
    ``pix_out_active`` falls                   The receiver stops granting and lowers ``pix_out_ack``
    The block enters reset                     ``pix_out_active`` falls one cycle before the rest of the
                                               port logic enters reset
-   The receiver resets                        ``pix_out_ack`` falls. The block lowers ``pix_out_active``,
-                                              discards its credits and every beat not yet sent
+   The receiver resets                        ``pix_out_ack`` falls. The block lowers ``pix_out_active``
+                                              and discards its credits and the rows that it has issued
+                                              and not yet sent. The rest of the picture follows once the
+                                              link is up again
+   The receiver leaves reset while            The receiver raises ``pix_out_ack`` for one cycle. The block
+   ``pix_out_active`` is high                 responds as to a receiver reset
    ``pix_out_active`` is low                  The block ignores credits. It raises ``pix_out_active``
                                               again once it has been low for 4 cycles, it is out of reset
                                               and ``pix_out_ack`` is low
@@ -268,8 +272,8 @@ the window unit (``u_window``) loads a row. The register loads at the end of
 every cycle in which the unit issues a row (``issue`` high). The row's samples
 are on ``pix_out_data``, with ``pix_out_valid`` high, from the eighth clock
 edge after that edge, so the latency is exactly 8 cycles in every format and
-component, also for a row that has waited for a credit. Rows in the lanes
-when ``pix_out_active`` falls are discarded.
+component, also for a row that has waited for a credit. Rows that have been
+issued and not yet sent when ``pix_out_active`` falls are discarded.
 
 The coefficient store is read ahead of this count. Each block's filter is read
 into a group entry of the window unit before the window reaches the block,
@@ -296,8 +300,9 @@ Reserved bits read as zero and are ignored on writes.
    Offset   Name             Type  Fields
    =======  ===============  ====  ================================================================
    0x000    ``ID``           RO    ``0x4D570100``
-   0x004    ``CONTROL``      RW    1:0 ``format`` (0 SAO, 1 CDEF, 2 ALF), 2 ``sao_ahead``,
-                                   5:3 ``bit_depth`` minus 8, 7:6 ``ctu_size`` (16, 32, 64, 128)
+   0x004    ``CONTROL``      RW    1:0 ``format`` (0 SAO, 1 CDEF, 2 ALF), 2 ``sao_ahead`` (acts in
+                                   ALF streams only), 5:3 ``bit_depth`` minus 8, 7:6 ``ctu_size``
+                                   (16, 32, 64, 128)
    0x008    ``WIDTH``        RW    10:0 output luma columns ``W``
    0x00C    ``STATUS``       RO    0 ``idle``, 1 ``config_pending``, 2 ``compute_reset``
    0x010    ``COEF_ADDR``    WO    7:0 word address. A write commits ``COEF_DATA0`` to ``3``
@@ -308,8 +313,10 @@ Reserved bits read as zero and are ignored on writes.
    =======  ===============  ====  ================================================================
 
 After reset ``CONTROL`` is 0 (SAO, 8 bits, CTU size 16) and ``WIDTH`` is
-1,920. ``COEF_ADDR`` reads as 0. Reads of other offsets return 0, and writes
-to them are ignored, both with an OKAY response.
+1,920. ``COEF_DATA0`` to ``3`` have no reset value. ``COEF_ADDR`` reads as 0.
+Writes to ``ID`` and ``STATUS`` are ignored with an OKAY response. Reads of
+other offsets return 0, and writes to them are ignored, both with an OKAY
+response.
 
 5.2 Write Responses
 -------------------
@@ -325,12 +332,13 @@ the compute domain is in reset.
 The compute domain is idle while no picture is in flight. A picture starts
 when its first sample beat reaches the head of the west skid buffer, one or
 more cycles after the beat is accepted at the port, and ends when its last
-beat (``end`` set) has left the east port. The next picture may start before
+beat (``end`` set) has left the east port or has been discarded by a receiver
+reset. The next picture may start before
 the previous one has ended, and the domain is then busy throughout. The first
 beat is held for one cycle after the start, so a coefficient commit or
 configuration write that the ``clk`` domain takes before the start, or in its
-cycle, precedes the picture. ``STATUS.idle`` shows a synchronized copy, and
-``STATUS.config_pending`` is high while the ``clk`` domain has no valid
+cycle, precedes the picture. ``STATUS.idle`` shows a synchronized copy and
+is low while the compute domain is in reset. ``STATUS.config_pending`` is high while the ``clk`` domain has no valid
 configuration or a transfer of the register values is still owed to it.
 
 5.3 Coefficient Store
@@ -393,6 +401,13 @@ the ``clk`` domain once that domain is idle. A transfer that was in flight to
 the ``clk`` domain either completes there with its full data or does not
 happen, because the crossing data registers have no reset and hold their value
 until the crossing ends.
+
+A write to ``CONTROL``, ``WIDTH`` or ``COEF_ADDR`` holds the data sampled at
+the end of its data phase and starts its transfer no earlier than three
+``hclk`` edges later, once the synchronized ``ahb_hresetn`` shows that the
+port was still high at the edge after the sample. A write whose data phase
+meets an asynchronous assertion therefore changes no register and no
+coefficient word, since the write data of a manager in reset is undefined.
 
 7 Test
 ======

@@ -40,6 +40,19 @@ check-clock:
 	  $(CHECK_TCL) scripts/check_clock_tree.tcl \
 	  2>&1 | tee $(CHECKS)/clock_tree.log
 
+# Hold of scan_en at every scan select of both domains in mode shift, FF
+SCAN_EN_DB   ?= $(WORK)/final.odb
+SCAN_EN_SPEF ?= $(WORK)/views/magway_ilf.fast.spef
+SCAN_EN_TREE ?= 1
+SCAN_EN_SDC  ?= constraints/magway_ilf.shift.sdc
+
+.PHONY: check-scan-en
+
+check-scan-en:
+	@mkdir -p $(CHECKS)
+	CHECK_DB=$(SCAN_EN_DB) CHECK_SPEF=$(SCAN_EN_SPEF) CHECK_TREE=$(SCAN_EN_TREE) SHIFT_SDC=$(SCAN_EN_SDC) \
+	  $(CHECK_TCL) scripts/check_scan_en_hold.tcl 2>&1 | tee $(CHECKS)/scan_en_hold.log
+
 # The top's reserved M7 tracks at 0.144 um plus multiples of 0.192 um from
 # its origin, as in the block. A top level that places them elsewhere gives
 # its own origin and instance x on the command line.
@@ -94,3 +107,30 @@ latency-proof:
 	  grep -v "^- " $(LATENCY_DIR)/$$test.log | tail -n 1 | grep -qx "BENCH PASS" && [ $$status -eq 0 ] \
 	    || { echo "latency-proof: FAIL, +test=$$test"; exit 1; }; \
 	done; echo "latency-proof: PASS, $(LATENCY_TESTS)"
+
+# Four-lane bench. The sign-off bench runs the default of 3 lanes, so this
+# builds it at LANES=4, with BENCH_LANES defined so that the bench passes
+# LANES down, and writes the 4-lane expected beats of the cases that it
+# plays into its own folder, since tests/cases holds 3-lane beats.
+LANES4_DIR   ?= build/bench-lanes4
+LANES4_TESTS ?= cdef_rate cdef
+LANES4_CASES ?= cdef_rate cdef cdef10 cdef12 cdef_strong
+
+.PHONY: bench-lanes4
+
+bench-lanes4:
+	@mkdir -p $(LANES4_DIR)
+	python3 model/gen_cases.py --lanes 4 --out $(LANES4_DIR)/cases $(LANES4_CASES) > $(LANES4_DIR)/cases.log
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -j 2 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --Mdir $(LANES4_DIR)/obj --top-module magway_ilf_tb -o bench -GLANES=4 +define+BENCH_LANES \
+	  $(LATENCY_MODELS) $(LATENCY_FILES) > $(LANES4_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(LANES4_DIR)/build.log; exit 1; }
+	@for test in $(LANES4_TESTS); do \
+	  $(LANES4_DIR)/obj/bench +verilator+seed+1 +test=$$test +period_ns=0.943 +cases=$(LANES4_DIR)/cases \
+	    > $(LANES4_DIR)/$$test.log 2>&1; \
+	  status=$$?; \
+	  grep -E "^(ERROR|cdef|BENCH)" $(LANES4_DIR)/$$test.log | tail -n 16; \
+	  grep -v "^- " $(LANES4_DIR)/$$test.log | tail -n 1 | grep -qx "BENCH PASS" && [ $$status -eq 0 ] \
+	    || { echo "bench-lanes4: FAIL, +test=$$test"; exit 1; }; \
+	done; echo "bench-lanes4: PASS, $(LANES4_TESTS)"
