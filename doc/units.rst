@@ -126,11 +126,13 @@ The entry for group ``g`` depends on columns up to output column ``4g+7``
 only. The classifier takes a column only when the column delay is also ready
 (``col_delay_ready``), and stops taking columns once it holds 8 groups. It
 takes ALF luma columns at one every 2 cycles, CDEF luma columns at up to one a
-cycle with a pause of 11 cycles after each 8x8 block, and other columns at one
-a cycle. Its entries follow their last column by about 21 cycles (ALF luma),
-about 26 cycles (CDEF luma) and 2 to 6 cycles (chroma and SAO). Because it
-holds 8 groups, it never stops the column delay while the window waits for a
-group.
+cycle, and other columns at one a cycle. A CDEF direction search pauses for
+11 cycles after the 8 columns of each 8x8 block. At three lanes one search
+takes every block. At four lanes two searches take the blocks in turn, so a
+pause of 3 cycles follows every second block. Entries follow their last
+column by about 21 cycles (ALF luma), about 26 cycles (CDEF luma) and 2 to 6
+cycles (chroma and SAO). Because the classifier holds 8 groups, it never
+stops the column delay while the window waits for a group.
 
 5 Lane Output and Credits
 =========================

@@ -2,7 +2,9 @@
 // magway_classifier.sv    ALF classes, CDEF directions and group entries
 // ============================================================================
 
-module magway_classifier (
+module magway_classifier #(
+  parameter int LANES = 3
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         test_mode,
@@ -254,19 +256,31 @@ module magway_classifier (
     end
   end
 
+  // One search takes a block in 19 cycles and four lanes use a block every
+  // 16, so at four lanes a second search takes every other block.
+  localparam int SEARCHES = LANES == 4 ? 2 : 1;
+
+  logic        search_column    [0:SEARCHES-1];
+  logic        search_ready     [0:SEARCHES-1];
+  logic        search_busy      [0:SEARCHES-1];
+  logic        search_result    [0:SEARCHES-1];
+  logic [2:0]  search_direction [0:SEARCHES-1];
+  logic [19:0] search_variance  [0:SEARCHES-1];
+  logic [4:0]  search_tag       [0:SEARCHES-1];
+
   magway_cdef_direction u_cdef (
     .clk              (clk),
     .rst              (rst),
     .test_mode        (test_mode),
-    .column_valid     (take && cdef_column),
+    .column_valid     (take && search_column[0]),
     .column_pixels    (cdef_pixels),
     .column_tag       ({x == 12'sd0, segment_pri[0]}),
-    .column_ready     (cdef_ready),
-    .busy             (cdef_busy),
-    .result_valid     (cdef_result_valid),
-    .result_direction (cdef_direction),
-    .result_variance  (cdef_variance),
-    .result_tag       (cdef_tag)
+    .column_ready     (search_ready[0]),
+    .busy             (search_busy[0]),
+    .result_valid     (search_result[0]),
+    .result_direction (search_direction[0]),
+    .result_variance  (search_variance[0]),
+    .result_tag       (search_tag[0])
   );
 
   // Luma strength (pri << (bd-8)) adjusted by the block variance, then two records
@@ -419,5 +433,73 @@ module magway_classifier (
   assign luma_busy    = gradient_busy || class_busy || cdef_busy || (|cdef_write) || simple_write;
   assign column_space = credits >= 4'd2 && (!format_alf || gradient_ready) && (!format_cdef || cdef_ready);
   assign col_ready    = column_space && !(col_chroma && col_first && luma_busy);
+
+  // ==========================================================================
+  // CDEF search turns
+  // ==========================================================================
+
+  // These come after every other cell of the unit, so that the three-lane
+  // build elaborates to the same cells under the same names.
+  if (LANES == 4) begin : g_cdef_pair
+    logic       turn;
+    logic [2:0] turn_column;
+    logic       result_second;
+    logic       result_second_held;
+
+    magway_cdef_direction u_cdef_second (
+      .clk              (clk),
+      .rst              (rst),
+      .test_mode        (test_mode),
+      .column_valid     (take && search_column[1]),
+      .column_pixels    (cdef_pixels),
+      .column_tag       ({x == 12'sd0, segment_pri[0]}),
+      .column_ready     (search_ready[1]),
+      .busy             (search_busy[1]),
+      .result_valid     (search_result[1]),
+      .result_direction (search_direction[1]),
+      .result_variance  (search_variance[1]),
+      .result_tag       (search_tag[1])
+    );
+
+    // Blocks in turn
+    assign search_column[0] = cdef_column && !turn;
+    assign search_column[1] = cdef_column && turn;
+    assign cdef_ready       = turn ? search_ready[1] : search_ready[0];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        turn        <= 1'b0;
+        turn_column <= '0;
+      end else if (take && cdef_column) begin
+        turn_column <= turn_column + 3'd1;
+        if (turn_column == 3'd7) begin
+          turn <= !turn;
+        end
+      end
+    end
+
+    // Results keep block order and come at least 8 cycles apart. The records
+    // read a result for two cycles after it is valid, so the select holds
+    // the search that gave the last one.
+    assign result_second = search_result[1] || (result_second_held && !search_result[0]);
+
+    always_ff @(posedge clk) begin
+      result_second_held <= result_second;
+    end
+
+    assign cdef_busy         = search_busy[0] || search_busy[1];
+    assign cdef_result_valid = search_result[0] || search_result[1];
+    assign cdef_direction    = result_second ? search_direction[1] : search_direction[0];
+    assign cdef_variance     = result_second ? search_variance[1] : search_variance[0];
+    assign cdef_tag          = result_second ? search_tag[1] : search_tag[0];
+  end else begin : g_cdef_single
+    assign search_column[0]  = cdef_column;
+    assign cdef_ready        = search_ready[0];
+    assign cdef_busy         = search_busy[0];
+    assign cdef_result_valid = search_result[0];
+    assign cdef_direction    = search_direction[0];
+    assign cdef_variance     = search_variance[0];
+    assign cdef_tag          = search_tag[0];
+  end
 
 endmodule

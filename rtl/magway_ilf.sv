@@ -416,7 +416,9 @@ module magway_ilf #(
   logic [127:0] coef_sram_write_data;
   logic [127:0] coef_sram_read_data;
 
-  magway_classifier u_classifier (
+  magway_classifier #(
+    .LANES (LANES)
+  ) u_classifier (
     .clk                  (clk),
     .rst                  (rst),
     .test_mode            (test_mode),
