@@ -311,7 +311,8 @@ multipliers of its own with their adder tree, and twelve tap clips, each
 with the ALF clip and the CDEF constraint of one tap pair. That is about
 19,700 cells a lane. The classifier and the coefficient unit take about
 32,800 more, since the ALF gradients and the CDEF direction search run at
-the column rate.
+the column rate. A 4-lane build holds a second direction search
+(:doc:`units` section 4), about 13,300 cells more (run 024).
 
 The cells by unit were counted at three lanes by two hierarchical syntheses
 of the frozen RTL with run 015's synthesis settings, each in a build folder

@@ -21,3 +21,4 @@ video decoder, hardened as one flat ASAP7 block at 943 ps.
    stage_slack
    release_notes
    release_notes_1_1
+   release_notes_2_0
