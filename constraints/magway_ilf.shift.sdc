@@ -90,9 +90,10 @@ set_output_delay {*}$hclk_reference -min 0    $hclk_out
 # ----------------------------------------------------------------------------
 
 # scan_en is one tester signal for both domains, with an input delay against
-# each clock, so that its setup and hold at each domain's scan selects are
-# checked against that domain's clock. Taken against the other clock it is a
-# crossing, bounded here to the shift period less its setup uncertainty.
+# each clock, so that its hold at each domain's scan selects is checked
+# against that domain's clock. Taken against the other clock it is a
+# crossing, so its setup toward every scan select is bounded here to the
+# shift period less its setup uncertainty, without the clock latency.
 set_max_delay -ignore_clock_latency 9925 -from [get_ports scan_en] -to [get_clocks hclk]
 set_max_delay -ignore_clock_latency 9925 -from [get_ports scan_en] -to [get_clocks clk]
 

@@ -131,7 +131,7 @@ faults E1 to E4.
    ====  ========  ==============================================  ==================================================  ========================
 
 The cases F1 to F5 were found in release 1.1 and are mended in release 2.0,
-which is laid out again from its RTL.
+which is laid out again from its RTL. The review of those mends found F6.
 
 .. table:: Faults found in release 1.1
 
@@ -156,6 +156,11 @@ which is laid out again from its RTL.
    F5    low       The SRAM clock lead is given as about 30 ps,    The lead of the released layout is stated, and      ``make check-clock``
                    and the released layout has 47.0 to 83.5 ps     that it comes off the setup of every
                    at FF                                           register-to-SRAM path
+   F6    medium    An ``ahb_hresetn`` pulse of three edges whose   The shortest pulse is four rising edges of          No bench test. A unit
+                   first fall the synchronizer's first stage       ``hclk`` (:doc:`integration` section 6)             simulation of the reset,
+                   misses is seen at two edges only, after the                                                         register file and
+                   pin has risen, so no register is reset and the                                                      crossing showed the case
+                   first transfer after release is lost
    ====  ========  ==============================================  ==================================================  ========================
 
 2 Cases That Held

@@ -249,10 +249,11 @@ The budgets of mode ``shift`` are given below, from
 ``constraints/magway_ilf.shift.sdc``. Both clocks run at 10 ns and
 ``test_mode`` is held high. ``scan_en`` has a budget against each clock, and
 its setup and hold are checked at the scan selects of each domain against
-that domain's clock, so that its change between shift and capture reaches
-every scan flop in time and not too early. Taken against one clock toward
-the other domain's scan selects, ``scan_en`` is a crossing, bounded to the
-shift period less its setup uncertainty and without a hold check.
+that domain's clock. Its hold is checked against that clock's budget, so
+that its change between shift and capture reaches no scan flop too early.
+Its setup toward every scan select is bounded to the shift period less its
+setup uncertainty (9,925 ps), without the clock latency, because taken
+against one clock toward the other domain's scan selects it is a crossing.
 
 .. table:: Port budgets, mode ``shift`` (10 ns on both clocks)
 
@@ -277,9 +278,13 @@ clock must run while its reset is asserted.
    Port             Domain  Assertion                          Release                Shortest low pulse
    ===============  ======  =================================  =====================  ==========================
    ``rst_n``        clk     Any time, through a synchronizer   Any time               Two rising edges of clk
-   ``ahb_hresetn``  hclk    Any time, acts two hclk edges      In step with hclk,     Three rising edges of hclk
+   ``ahb_hresetn``  hclk    Any time, acts two hclk edges      In step with hclk,     Four rising edges of hclk
                             after the pin falls                as AHB-Lite requires
    ===============  ======  =================================  =====================  ==========================
+
+A fall of ``ahb_hresetn`` just ahead of an edge can be missed by the first
+stage of its synchronizer, so the pin must be low at four rising edges for
+the internal reset to be asserted in every case.
 
 The two resets may be asserted and released in any order. At power-up both
 are asserted with both clocks running. Once both are released, the register

@@ -403,11 +403,12 @@ happen, because the crossing data registers have no reset and hold their value
 until the crossing ends.
 
 A write to ``CONTROL``, ``WIDTH`` or ``COEF_ADDR`` holds the data sampled at
-the end of its data phase and starts its transfer no earlier than three
-``hclk`` edges later, once the synchronized ``ahb_hresetn`` shows that the
-port was still high at the edge after the sample. A write whose data phase
-meets an asynchronous assertion therefore changes no register and no
-coefficient word, since the write data of a manager in reset is undefined.
+the first edge of its data phase and starts its transfer no earlier than
+three ``hclk`` edges later, once the synchronized ``ahb_hresetn`` shows that
+the port was still high at the next edge. A write whose port falls before
+that next edge changes no register and no coefficient word, since the write
+data of a manager in reset is undefined. If the port falls later, the
+transfer completes in the ``clk`` domain with the sampled data.
 
 7 Test
 ======
