@@ -25,7 +25,9 @@ document read the same there, so each holds for the released views of run
 022. Release 1.1 (run 023, ``runs/023-ir-eco.rst``) adds supply via stacks
 on M2 to M8 to release 1.0's routed block and changes no cell, signal wire
 or pin. Section 8 gives its IR-drop figures, and the other figures of this
-document hold for it unless section 8 says otherwise.
+document hold for it unless section 8 says otherwise. Release 2.0 is laid
+out again from its RTL (run 024), and the figures of this document have not
+been measured on it yet.
 
 1 Picture Delivery
 ==================
