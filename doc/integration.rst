@@ -26,8 +26,9 @@ document read the same there, so each holds for the released views of run
 on M2 to M8 to release 1.0's routed block and changes no cell, signal wire
 or pin. Section 8 gives its IR-drop figures, and the other figures of this
 document hold for it unless section 8 says otherwise. Release 2.0 is laid
-out again from its RTL (run 024), and the figures of this document have not
-been measured on it yet.
+out again from its RTL (run 024) and is not signed off. Its figures so far
+are in ``runs/024-release-2-0.rst``, and the figures of this document hold
+for releases 1.0 and 1.1.
 
 1 Picture Delivery
 ==================

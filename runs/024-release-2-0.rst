@@ -67,28 +67,109 @@ search (36,801 against 35,004 um2).
 3 Stages
 ========
 
+``make views`` took 4 hours 10 minutes from the start of synthesis to the
+last view. The stages are listed below.
+
 .. table:: Stages of run 024
 
    ==========================  ========  ===========  ================================================
    Stage                       Time      Peak memory  Result
    ==========================  ========  ===========  ================================================
-   Synthesis                   6 min     1.2 GB       125,470 cells
-   Floorplan and grid          2 min     1.4 GB       same die, 316.224 x 213.840 um
-   Global placement            29 min    2.0 GB
-   Resizing and detailed       6 min     3.9 GB       setup -3.5 ps (TNS -8.3 ps) after repair
+   Synthesis                   6 min     1.3 GB       125,470 cells
+   Floorplan and grid          2 min     1.5 GB       same die, 316.224 x 213.840 um
+   Global placement            29 min    2.1 GB
+   Resizing and detailed       6 min     4.0 GB       setup -3.5 ps (TNS -8.3 ps) after repair
    placement
-   Clock tree                  14 min    3.5 GB       1,105 hold buffers, setup -0.8 ps
-   Global routing              24 min    5.3 GB       0 overflow (M2 43.30%, M3 39.38%, M4 41.66%),
+   Clock tree                  14 min    3.6 GB       1,105 hold buffers, setup -0.8 ps
+   Global routing              24 min    5.4 GB       0 overflow (M2 43.30%, M3 39.38%, M4 41.66%),
                                                       setup repair from 1,770 endpoints to -38.6 ps,
                                                       713 hold buffers
+   Detailed routing            66 min    49.0 GB      0 markers after 5 passes (38,405, 3,976, 2,453,
+                                                      52, 0)
+   Finishing and report        7 min     5.4 GB
+   ECO round and clock         77 min    not read     setup 0.0 ps and hold -13.5 ps before repair, 314
+   flavour step                                       hold buffers, 384 instances added, 841 nets
+                                                      touched, 0 markers; two clock buffers swapped
+   Supply stacks               11 min    5.4 GB       1,383 stacks, 0 markers beside them
+   Views                       7 min
    ==========================  ========  ===========  ================================================
 
-Detailed routing had 38,405 markers after its first pass (release 1.0's
-run 022: 38,419).
+The clock flavour step read the routed block as below.
 
-4 Not Run
+.. code-block:: text
+
+   [INFO FLW-0995] clock vt round 1: clk skew 82.3 ps at slow (364.0 to 446.3 ps, mean 391.6 ps), setup 5.79 ps (slow), hold -1.64 ps (fast)
+   [INFO FLW-0995] clock vt round 2: clk skew 69.4 ps at slow (367.6 to 437.0 ps, mean 391.5 ps), setup 5.12 ps (slow), hold 2.37 ps (fast)
+
+The stacks stage planned and kept the stacks below, on the new routed DEF.
+
+.. code-block:: text
+
+   ir_feed_plan: VDD: 979 rail ends over 4.0 um from a stack, 167 fed from an M9 strap beyond the end, 341 from an M8 strap, 471 without room
+   ir_feed_plan: VSS: 1272 rail ends over 4.0 um from a stack, 508 fed from an M9 strap beyond the end, 398 from an M8 strap, 366 without room
+   ir_feed_prune: 509 markers, 31 stacks with a marker beside them, 1383 stacks kept
+   ir_feed_prune: 487 markers, 0 stacks with a marker beside them, 1383 stacks kept
+
+4 Timing
+========
+
+``signoff run signoff/magway_ilf.toml --only timing -D
+layout=build/magway_ilf/routed`` ran the timing checks on the routed block
+ahead of the stacks, which add no signal wire (``build/signoff-timing24``).
+Parasitics, electrical, slack and corners passed:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 1093 s
+   PASS  electrical   13 of 13 items passed, 1093 s
+   PASS  slack        36 of 36 items passed, 1096 s
+   PASS  corners      11 of 11 items passed, 1096 s
+
+.. table:: Worst slack by mode and corner (routed block, sign-off timing)
+
+   =====  ======  ==========  ==========================================================
+   Mode   Corner  Slack (ps)  Path end
+   =====  ======  ==========  ==========================================================
+   func   SS      +6.3        setup, ``ctu_in_data[37]`` to ``u_input.u_ctu_skid.entry1[37]``
+   func   FF      +6.7        hold, ``u_window.window_word[6][56]``
+   func   SS      +21.8       hold, ``u_linebuf.stored[671]`` from ``u_lb_luma2.u_sram``
+   shift  SS      +496.2      setup, ``u_regfile.ahb_hresp``
+   shift  FF      +6.7        hold, ``u_window.window_word[6][56]``
+   =====  ======  ==========  ==========================================================
+
+Release 1.0 read +1.56 ps of setup and +7.24 ps of hold (run 023).
+
+5 Own Checks
+============
+
+The project's own checks ran on the final database and its views, in
+``build/checks24`` and ``build/magway_ilf``, and all passed.
+
+.. table:: Own checks on run 024
+
+   ========================  ==========================================================
+   Check                     Result
+   ========================  ==========================================================
+   ``check-routed``          floorplan check passed; 4,704 M7 wires and vias, reserved
+                             tracks clear, no signal above M7
+   ``check-scan``            8 chains of 21,225 registers shifted
+   ``check-scan-en``         hold of ``scan_en`` at FF: 224 ``hclk`` selects, worst +41.2
+                             ps; 21,001 ``clk`` selects, worst +26.4 ps
+   ``check-clock``           clk skew 69.5 ps at SS (367.6 to 437.1 ps, budget 75 ps)
+   ``check-vt``              SLVT 9.8% of 136,524 standard cells
+   ``check-x``               control outputs known for 200 clk cycles after reset
+   ``check-lef-placement``   N and FS on a 0.192 um grid, 25,797 M7 shapes clear of the
+                             top's tracks
+   ========================  ==========================================================
+
+The SRAM clock pins lead the ``clk`` register mean by 60.2 to 136.6 ps at SS
+and 33.5 to 77.9 ps at FF (``check-clock``).
+
+6 Not Run
 =========
 
-Detailed routing, finishing, the ECO round, the supply stacks, the views,
-the full ``signoff run`` and the project's own checks on the routed block
-had not run when this record was written.
+The full ``signoff run signoff/magway_ilf.toml`` on the final block, with
+the frozen, IR, DRC and LVS checks, the goals and the record, and the
+``--record`` and ``--release`` runs, had not run at this record. The timing
+checks clocks, sdc, constrained and exceptions of the run above had not
+finished.
