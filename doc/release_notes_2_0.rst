@@ -48,8 +48,8 @@ states six points that release 1.1 left open (:doc:`interface` sections 4.2,
 Release 2.0 is not signed off. Run 024 built its layout with ``make views``
 from an empty build folder, and the full ``signoff run
 signoff/magway_ilf.toml`` on it has not been run (``signoff/pending``). The
-sign-off timing checks on its routed block, ahead of the supply stacks,
-passed parasitics, electrical, slack and corners: setup +6.3 ps at SS and
+eight sign-off timing checks on its routed block, ahead of the supply
+stacks, passed: setup +6.3 ps at SS and
 hold +6.7 ps at FF in mode ``func``, hold +6.7 ps at FF in mode ``shift``.
 Every own check passes on the final block (``runs/024-release-2-0.rst``
 section 5).

@@ -116,7 +116,7 @@ The stacks stage planned and kept the stacks below, on the new routed DEF.
 ``signoff run signoff/magway_ilf.toml --only timing -D
 layout=build/magway_ilf/routed`` ran the timing checks on the routed block
 ahead of the stacks, which add no signal wire (``build/signoff-timing24``).
-Parasitics, electrical, slack and corners passed:
+All eight timing checks passed:
 
 .. code-block:: text
 
@@ -124,6 +124,11 @@ Parasitics, electrical, slack and corners passed:
    PASS  electrical   13 of 13 items passed, 1093 s
    PASS  slack        36 of 36 items passed, 1096 s
    PASS  corners      11 of 11 items passed, 1096 s
+   PASS  clocks       16 of 16 items passed, 2321 s
+   PASS  exceptions   3 of 3 items passed, 2321 s
+   PASS  constrained  19 of 19 items passed, 2322 s
+   PASS  sdc          21 of 21 items passed, 2322 s
+   figures: period_ns=0.943 setup_slack_ns=0.006326 hold_slack_ns=0.006658 timed_endpoints=1.0938e+05 exceptions=17 excepted_endpoints=64431 max_delays_ns=10.868
 
 .. table:: Worst slack by mode and corner (routed block, sign-off timing)
 
@@ -170,6 +175,4 @@ and 33.5 to 77.9 ps at FF (``check-clock``).
 
 The full ``signoff run signoff/magway_ilf.toml`` on the final block, with
 the frozen, IR, DRC and LVS checks, the goals and the record, and the
-``--record`` and ``--release`` runs, had not run at this record. The timing
-checks clocks, sdc, constrained and exceptions of the run above had not
-finished.
+``--record`` and ``--release`` runs, had not run at this record.

@@ -45,4 +45,4 @@ run,rtl,lanes,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area
 023-ir-eco,commit 5dd269e (frozen),3,sign-off of release 1.0 (full run; record passes),+1.6,0,+7.2,,0 (sign-off routing),20692,137284,runs/023-ir-eco.rst
 023-ir-eco,commit 5dd269e (frozen),3,release 1.1 ECO stage (1334 supply stacks; no cell or signal wire changed; IR 1.59% VDD and 1.69% VSS from the feed points),+1.6,0,+7.2,,0 markers beside the stacks,20692,137284,runs/023-ir-eco.rst
 024-release-2-0,commit dcdda83,3,make views from an empty build folder (release 2.0; ECO round; 1383 supply stacks),,,,0,0 markers,,125470 synthesized,runs/024-release-2-0.rst
-024-release-2-0,commit dcdda83,3,sign-off timing checks on the routed block (parasitics electrical slack corners pass; full run not done),+6.3,0,+6.7,,,,,runs/024-release-2-0.rst
+024-release-2-0,commit dcdda83,3,sign-off timing checks on the routed block (all eight pass; full run not done),+6.3,0,+6.7,,,,,runs/024-release-2-0.rst

@@ -7,9 +7,8 @@ the window register. It is hardened as one flat ASAP7 block, `magway_ilf`, with 
 for a compute clock of 943 ps at SS, 0.63 V, 100 C.
 
 Release 2.0 mends three RTL faults and the shift-mode check of `scan_en`, and lays the block out
-again (run 024). It is not signed off: its layout is built and passes sign-off's slack, electrical,
-parasitics and corners checks and every own check, and the full sign-off run has not been run on
-it. Release 1.0 (commit `c9a9a18`)
+again (run 024). It is not signed off: its layout is built and passes sign-off's eight timing
+checks and every own check, and the full sign-off run has not been run on it. Release 1.0 (commit `c9a9a18`)
 is the last signed-off release.
 
 ![Final block of release 2.0 (run 024): SRAMs at the west end, M5 to M7 wiring shown](doc/images/layout.png)
@@ -19,7 +18,7 @@ is the last signed-off release.
 Run 024 built release 2.0 with `make views` from an empty build folder (RTL and flow of commit
 `dcdda83`), in 4 hours 10 minutes (`runs/024-release-2-0.rst`). Its timing figures come from
 sign-off's timing checks (`--only timing`) on the routed block ahead of the supply stacks, which add
-no signal wire; of those, clocks, sdc, constrained and exceptions had not finished at this commit. Figures that run 024 has not measured are those of release 1.1 (run 023) and say
+no signal wire. All eight passed. Figures that run 024 has not measured are those of release 1.1 (run 023) and say
 so. Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target                               | Specified                 | Measured                                   | Source                         |
@@ -75,7 +74,7 @@ Releases:
 |---------|-----------|--------------------------------------------------|---------------------------------|
 | 1.0     | `c9a9a18` | `make signoff`                                   | SIGNOFF PASS (runs 022 and 023) |
 | 1.1     | `c2a79f0` | `make signoff` (release 1.0, then `make eco-ir`) | SIGNOFF FAIL on `record` alone (run 023); replaced by 2.0 |
-| 2.0     | this one  | `make signoff`                                   | slack and electrical pass on run 024; full run not run |
+| 2.0     | this one  | `make signoff`                                   | timing checks pass on run 024; full run not run |
 
 Release 1.1's ECO targets (`make eco-ir`, `make views-r11`, `make checks-r11`, `make signoff-r11`)
 run at commit `c2a79f0`. Its configuration `signoff/magway_ilf_r11.toml` stays in the tree for that
