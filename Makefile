@@ -258,7 +258,7 @@ signoff: views
 	@status=0; \
 	signoff run signoff/magway_ilf.toml || status=1; \
 	$(MAKE) --no-print-directory check-routed check-scan check-x check-vt check-clock \
-	  check-scan-en check-lef-placement || status=1; \
+	  check-scan-en check-lef-placement check-feed-points || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -281,9 +281,11 @@ ci: ci-signoff
 	! python3 scripts/check_routed_tracks.py tests/cases/routed_tracks/m7_jog.def > /dev/null
 	python3 eco/ir_feed_prune.py tests/cases/ir_feeds/plan.json tests/cases/ir_feeds/marker_apart.rpt --strict
 	! python3 eco/ir_feed_prune.py tests/cases/ir_feeds/plan.json tests/cases/ir_feeds/marker_beside.rpt --strict > /dev/null
-	python3 eco/feed_points.py | cmp - signoff/magway_ilf.sources.toml
+	! python3 eco/feed_points.py tests/cases/feed_points/release_1_straps.txt \
+	  --check signoff/magway_ilf.sources.toml > /dev/null
 	$(MAKE) --no-print-directory bench-lanes4
 	$(MAKE) --no-print-directory ci-flow BUILD=build/ci $(CI_PLACE)
+	$(MAKE) --no-print-directory check-feed-points CHECKS=build/ci/checks FEED_DB=build/ci/placed.odb
 	$(MAKE) --no-print-directory check-scan-en CHECKS=build/ci/checks SCAN_EN_DB=build/ci/placed.odb \
 	  SCAN_EN_SPEF= SCAN_EN_TREE=0
 	! $(MAKE) --no-print-directory check-scan-en CHECKS=build/ci/checks-bad SCAN_EN_DB=build/ci/placed.odb \

@@ -360,4 +360,8 @@ flat count.
 Run 015's netlist has 16,814 um2 of standard cells, 18,594.5 um2 after the
 swap to scan flops, and the SRAMs add 15,370 um2. At 52% utilization this
 needs a core of about 65,300 um2, and run 015's core of 311.904 by 209.520 um
-(65,350 um2) holds it at 52.0%.
+(65,350 um2) holds it at 52.0%. The floorplan sizes the core from the
+synthesized area. Release 2.0's netlist (run 024) has 18,731.0 um2 of
+standard cells after the swap to scan flops, so its core is 1.296 um
+wider, 313.200 by 209.520 um (65,621 um2) at 52.0%, in a die of 317.520
+by 213.840 um (67,898 um2).

@@ -10,25 +10,11 @@ The decoder top instantiates Magway-ILF twice, once for each filter slice.
 Both instances use the same GDS, LEF, Liberty, netlist, SPEF and SDC views.
 This document gives what the top level must provide and what it can rely on.
 
-The views and the clock figures below come from run 021
-(``runs/021-clock-vt.rst``): the block of run 019 (``runs/019-rebuild.rst``),
-rebuilt from detailed placement with the flow of commit ``fb029b9`` (RTL of
-commit ``5dd269e``, frozen), after the ECO round and the clock flavour step
-of commit ``1811306``, which gave two clock buffers another threshold-voltage
-flavour on the routed block and changed no wire. Pins and supplies are those
-of run 015's floorplan, which runs 019 and 021 kept. Figures that no step
-after detailed routing changes (scan chains, IR drop) are run 019's, and
-say so.
-Run 022 (``runs/022-empty-folder.rst``) built the same block again with
-``make signoff`` from an empty build folder, and every figure in this
-document read the same there, so each holds for the released views of run
-022. Release 1.1 (run 023, ``runs/023-ir-eco.rst``) adds supply via stacks
-on M2 to M8 to release 1.0's routed block and changes no cell, signal wire
-or pin. Section 8 gives its IR-drop figures, and the other figures of this
-document hold for it unless section 8 says otherwise. Release 2.0 is laid
-out again from its RTL (run 024) and is not signed off. Its figures so far
-are in ``runs/024-release-2-0.rst``, and the figures of this document hold
-for releases 1.0 and 1.1.
+The views and figures below are those of release 2.0, built by run 024
+(``runs/024-release-2-0.rst``) with ``make views`` from an empty build
+folder on the RTL and flow of commit ``dcdda83``. Its outline, pins and
+supply straps differ from those of releases 1.0 and 1.1, whose figures are
+in the release notes of those releases and their runs' records.
 
 1 Picture Delivery
 ==================
@@ -59,11 +45,11 @@ cycle of credit return added to that loop needs one more entry.
 3.1 Outline and Pins
 --------------------
 
-The block is a rectangle of 316.224 x 213.840 um with its origin at the
-lower-left corner (run 015). Its signal pins lie on three edges, as listed
-below from the run-015 LEF. The north edge has no pins.
+The block is a rectangle of 317.520 x 213.840 um with its origin at the
+lower-left corner (run 024). Its signal pins lie on three edges, as listed
+below from the LEF of run 024. The north edge has no pins.
 
-.. table:: Signal pins by edge (run 015)
+.. table:: Signal pins by edge (run 024)
 
    =====  ==============================================  =====  =====================
    Edge   Ports                                           Pins   Layer
@@ -74,8 +60,8 @@ below from the run-015 LEF. The north edge has no pins.
           ``scan_*``, ``test_mode``
    =====  ==============================================  =====  =====================
 
-The south pins lie between x = 136.6 um and 303.3 um, east of the SRAMs,
-with ``clk`` at 164.412 um and ``hclk`` at 165.900 um (pin centres).
+The south pins lie between x = 136.668 um and 304.620 um, east of the
+SRAMs, with ``clk`` at 164.652 um and ``hclk`` at 166.092 um (pin centres).
 
 3.2 Orientations
 ----------------
@@ -133,9 +119,9 @@ instance's origin, and no y puts both layers on the default tracks.
 ``make check-lef-placement`` reads the LEF view and checks both orientations
 at the first two points of the grid. The make variables
 ``TOP_TRACK_ORIGIN``, ``TOP_TRACK_PITCH``, ``INSTANCE_X``, ``INSTANCE_STEP``
-and ``INSTANCE_ORIENT`` describe another top level. On the LEF of run 021 the
-check passes, with 1,647 reserved tracks on top tracks in each orientation
-and none of the block's 24,141 M7 shapes within spacing of a top track. It
+and ``INSTANCE_ORIENT`` describe another top level. On the LEF of run 024 the
+check passes, with 1,653 reserved tracks on top tracks in each orientation
+and none of the block's 25,797 M7 shapes within spacing of a top track. It
 fails with ``INSTANCE_X=0.064``, one M7 track off the grid.
 
 3.4 Routing over the Block
@@ -150,8 +136,8 @@ and the gaps between them on M1 to M9 are not free for the top. The top
 therefore places routing blockages over each instance on M1 to M8, on M9
 beside the pin straps, and on M7 between the reserved tracks.
 
-The routed DEF of run 021 has no M7 shape on a reserved track
-(``make check-routed``, 5,039 M7 wires and vias).
+The final DEF of run 024 has no M7 shape on a reserved track
+(``make check-routed``, 4,704 M7 wires and vias).
 
 4 Clocks
 ========
@@ -165,43 +151,43 @@ arrival of each clock at the block's registers. The top therefore balances
 each clock pin as a sink whose insertion delay is the mean below, at each
 corner.
 
-The figures were measured by ``make check-clock`` on the routed database of
-run 021 (``final.odb``) with its extracted parasitics, one SPEF view a
+The figures were measured by ``make check-clock`` on the final database of
+run 024 (``final.odb``) with its extracted parasitics, one SPEF view a
 corner (``views/magway_ilf.slow.spef`` and ``magway_ilf.fast.spef``). The
 two views rest on one set of extraction rules.
 
-.. table:: Clock insertion delay at the registers (run 021, routed, extracted)
+.. table:: Clock insertion delay at the registers (run 024, routed, extracted)
 
    ========  ======  ========  =========  ========  =========  =========
    Clock     Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Registers
    ========  ======  ========  =========  ========  =========  =========
-   ``clk``   SS      376.5     402.8      441.8     65.3       21,001
-   ``clk``   FF      236.2     261.8      307.5     71.2       21,001
-   ``hclk``  SS      122.1     124.1      133.6     11.5       210
-   ``hclk``  FF      73.5      75.5       83.5      10.0       210
+   ``clk``   SS      367.6     391.5      437.1     69.5       21,001
+   ``clk``   FF      229.1     252.7      296.3     67.2       21,001
+   ``hclk``  SS      120.7     123.4      129.7     9.0        224
+   ``hclk``  FF      72.2      75.2       80.6      8.4        224
    ========  ======  ========  =========  ========  =========  =========
 
 The clock pins of the six SRAMs are scheduled ahead of the registers around
 them, so that the SRAM inputs get their hold time. Their lead on the ``clk``
 register mean, from the same run and check, is given below.
 
-.. table:: SRAM clock lead on the ``clk`` register mean (run 021, routed, extracted)
+.. table:: SRAM clock lead on the ``clk`` register mean (run 024, routed, extracted)
 
    =======================  =======  =======
    SRAM                     SS (ps)  FF (ps)
    =======================  =======  =======
-   ``u_coef.u_sram``        73.4     47.0
-   ``u_lb_chroma0.u_sram``  77.0     51.1
-   ``u_lb_chroma1.u_sram``  125.2    76.6
-   ``u_lb_luma0.u_sram``    129.8    79.0
-   ``u_lb_luma1.u_sram``    83.4     51.7
-   ``u_lb_luma2.u_sram``    136.2    83.5
+   ``u_coef.u_sram``        60.2     33.5
+   ``u_lb_chroma0.u_sram``  67.0     38.9
+   ``u_lb_chroma1.u_sram``  124.2    70.1
+   ``u_lb_luma0.u_sram``    109.5    60.2
+   ``u_lb_luma1.u_sram``    115.4    66.4
+   ``u_lb_luma2.u_sram``    136.6    77.9
    =======================  =======  =======
 
-The Liberty views of run 021 also carry clock-tree-path arcs on both clock
+The Liberty views of run 024 also carry clock-tree-path arcs on both clock
 pins, written by the timing-model generator. They do not agree with the
-table above (``clk`` at SS from 125.9 ps on the minimum arc to 293.8 ps on
-the maximum arc; at FF from 77.1 to 174.8 ps). A top-level tree that balances on those arcs
+table above (``clk`` at SS from 98.9 ps on the minimum arc to 290.3 ps on
+the maximum arc; at FF from 60.4 to 172.6 ps). A top-level tree that balances on those arcs
 must be checked against the table until the two are reconciled.
 
 4.2 Uncertainty and Derates
@@ -301,18 +287,18 @@ specified in :doc:`interface` section 6.
 
 Every register of the block is on one of 8 scan chains, and no chain crosses
 a clock domain. In mode ``shift`` both clocks run at 10 ns from their pins,
-and ``test_mode`` opens every clock gate. The chains of run 021, as the
-project's routed check (``make check-routed``) traced them in its final
+and ``test_mode`` opens every clock gate. The chains of run 024, as the
+project's shift check (``make check-scan``) traced them in its final
 database, are listed below.
 
-.. table:: Scan chains (run 021)
+.. table:: Scan chains (run 024)
 
    =========  =======  ===========  ==================================
    Chain      Clock    Registers    Ports
    =========  =======  ===========  ==================================
    0 to 5     clk      3,001 each   ``scan_in[i]`` to ``scan_out[i]``
    6          clk      2,995        ``scan_in[6]`` to ``scan_out[6]``
-   7          hclk     210          ``scan_in[7]`` to ``scan_out[7]``
+   7          hclk     224          ``scan_in[7]`` to ``scan_out[7]``
    =========  =======  ===========  ==================================
 
 A full load takes as many shift cycles as the longest chain. Chain 7 shifts
@@ -328,17 +314,19 @@ later run.
 
 The supply pins are M9 straps, 1.6 um wide, that run north-south over the
 height of the block from about 2.15 um to 211.69 um. They are listed below
-from the run-015 LEF, with centres measured from the instance's west edge.
-An FS instance has them at the same x.
+from the LEF of run 024, with centres measured from the instance's west
+edge. An FS instance has them at the same x.
 
-.. table:: M9 supply pins (run 015)
+.. table:: M9 supply pins (run 024)
 
    =====  ======  ===============  ==========
    Net    Straps  First centre     Pitch
    =====  ======  ===============  ==========
    VSS    33      3.28 um          9.6 um
-   VDD    32      8.08 um          9.6 um
+   VDD    33      8.08 um          9.6 um
    =====  ======  ===============  ==========
+
+Releases 1.0 and 1.1, 1.296 um narrower, have 32 VDD straps.
 
 The 9.6 um pitch is 50 reserved-track pitches, so instances whose x differ
 by a multiple of 9.6 um present their straps at the same positions of a top
@@ -347,11 +335,13 @@ grid of that pitch.
 The top feeds every M9 strap of both nets through V9 vias from Pad-layer
 straps that run east-west across the instance, VDD and VSS in pairs, with
 the straps of one net at most 50 um apart. Each crossing of an M9 strap with
-a Pad strap of its net is a feed point. The block's IR-drop figure of
-release 1.1 is read with the pairs centred 6.92 um plus multiples of 50 um
-from the instance's south edge, VDD 2.5 um south of each centre and VSS 2.5
-um north, and one source of 1.6 by 1.6 um at each feed point
-(``eco/feed_points.py``, 160 VDD and 165 VSS points). The figure changes
+a Pad strap of its net is a feed point. The block's IR-drop figure is read
+with the pairs centred 6.92 um plus multiples of 50 um from the instance's
+south edge, VDD 2.5 um south of each centre and VSS 2.5 um north, and one
+source of 1.6 by 1.6 um at each feed point (165 VDD and 165 VSS points).
+``eco/feed_points.py`` writes them from the M9 straps of the database, and
+``make check-feed-points`` fails when the committed points differ from
+those of the final database. The figure changes
 little with the pairs' offset, because each M9 span between feed points
 drops about 1.3 mV at its middle.
 

@@ -71,6 +71,27 @@ check-lef-placement:
 	  --step $(INSTANCE_STEP) --x-offset $(INSTANCE_X) --orient $(INSTANCE_ORIENT) \
 	  2>&1 | tee $(CHECKS)/lef_placement.log
 
+# Feed points of the sign-off IR check against the M9 straps of a database.
+# The committed sources file must equal what eco/feed_points.py makes of
+# them; make feed-points writes it again.
+FEED_DB ?= $(WORK)/final.odb
+
+.PHONY: check-feed-points feed-points
+
+$(CHECKS)/m9_straps.txt: FORCE
+	@mkdir -p $(CHECKS)
+	CHECK_DB=$(FEED_DB) STRAPS_FILE=$@ $(CHECK_TCL) eco/m9_straps.tcl > $(CHECKS)/m9_straps.log 2>&1 \
+	  || { tail -5 $(CHECKS)/m9_straps.log; exit 1; }
+
+check-feed-points: $(CHECKS)/m9_straps.txt
+	python3 eco/feed_points.py $< --check signoff/magway_ilf.sources.toml 2>&1 | tee $(CHECKS)/feed_points.log
+
+feed-points: $(CHECKS)/m9_straps.txt
+	python3 eco/feed_points.py $< > signoff/magway_ilf.sources.toml
+
+.PHONY: FORCE
+FORCE:
+
 # Stage slack page from a routed database. STAGE_RUN names the run that
 # built it, and the page is not written without it.
 stage-slack:

@@ -2,7 +2,7 @@
 # magway_ilf_r11.toml    Sign-off configuration of release 1.1
 # ----------------------------------------------------------------------------
 
-include = ["signoff/magway_ilf.block.toml", "signoff/magway_ilf.sources.toml"]
+include = ["signoff/magway_ilf.block.toml", "signoff/magway_ilf_r11.sources.toml"]
 name    = "magway_ilf-r11"
 
 [vars]

@@ -95,10 +95,11 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs sign-off's lock, design and bench checks with mutants and coverage, the latency proof, the
-routed-track and stack-check test cases, the feed-point file's generator, the 4-lane bench
-(`make bench-lanes4`), the flow through global placement, `signoff run --early` on the placed
-database, the floorplan and scan check, and the `scan_en` hold check on the placed database with a
-shift SDC that must fail it.
+routed-track and stack-check test cases, the feed-point check with the straps of release 1.x that
+must fail it, the 4-lane bench (`make bench-lanes4`), the flow through global placement, `signoff
+run --early` on the placed database, the floorplan and scan check, the feed-point check on the
+placed database, and the `scan_en` hold check on the placed database with a shift SDC that must fail
+it.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS, the ECO round with its
 clock flavour step, the supply stacks (`make stacks`), the hand-off views, `signoff run
@@ -108,7 +109,8 @@ these fails.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
 `make eco`, `make stacks`, `make views`, `make model` (regenerates the test vectors from the
 reference model), `make latency-proof`, `make bench-lanes4`, `make check-scan-en`, `make
-check-lef-placement`, `make formal-mutants`, `make stage-slack STAGE_RUN=NNN` and `make image`
+check-lef-placement`, `make check-feed-points` and `make feed-points` (compares and writes
+`signoff/magway_ilf.sources.toml` from the M9 straps of `FEED_DB`), `make formal-mutants`, `make stage-slack STAGE_RUN=NNN` and `make image`
 (needs Debian's xvfb; `IMAGE_DB`, `IMAGE_PNG` and `IMAGE_AREA` choose the database, the file and a
 close view). `make eco ECO_SPLIT_LIMIT=36` runs the ECO round with run 020's late-leaf branch step,
 which is off by default; `make eco ECO_CLOCK_VT=0` leaves out the clock flavour step.
