@@ -76,7 +76,7 @@ last view. The stages are listed below.
    Stage                       Time      Peak memory  Result
    ==========================  ========  ===========  ================================================
    Synthesis                   6 min     1.3 GB       125,470 cells
-   Floorplan and grid          2 min     1.5 GB       same die, 316.224 x 213.840 um
+   Floorplan and grid          2 min     1.5 GB       die 317.520 x 213.840 um
    Global placement            29 min    2.1 GB
    Resizing and detailed       6 min     4.0 GB       setup -3.5 ps (TNS -8.3 ps) after repair
    placement
