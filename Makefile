@@ -141,14 +141,15 @@ eco: finish
 # routed database change in content.
 STACKS         := $(WORK)/stacks
 STACKS_RESULTS := $(ORFS_WORK)/results/asap7/magway_ilf/stacks
-STACKS_INPUTS   = eco/ir_feed_plan.py eco/ir_feeds.tcl eco/ir_feed_prune.py eco/ir_check.tcl
+STACKS_INPUTS   = eco/ir_feed_plan.py eco/ir_feeds.tcl eco/ir_feed_prune.py eco/ir_check.tcl \
+                  eco/m8_rules.drc eco/m8_markers.py
 IR_LEFS         = $(foreach lef,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7*.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef,--lef $(lef))
 IR_TCL          = openroad -no_init -exit -threads $(NUM_CORES)
 ORFS_STACKS     = $(subst FLOW_VARIANT=eco,FLOW_VARIANT=stacks,$(ORFS_ECO))
 
 # Router checker in four boxes side by side, one report a box, then joined
-IR_BOXES = 0,0,132000,72000 0,71000,132000,143000 0,142000,132000,213840 296000,0,316224,213840
+IR_BOXES = 0,0,132000,72000 0,71000,132000,143000 0,142000,132000,213840 296000,0,400000,213840
 define ir_check
   ( for box in $(IR_BOXES); do \
     IR_CHECK_DB=$(1) IR_CHECK_BOX="$${box//,/ }" IR_CHECK_REPORT=$(2).$$box.rpt \
@@ -181,6 +182,9 @@ stacks: eco
 	  python3 eco/ir_feed_prune.py $(STACKS)/feeds.json $(STACKS)/feeds.drc --strict | tee -a $(STACKS)/plan.log && \
 	  cp $(ECO_RESULTS)/6_1_fill.sdc $(STACKS_RESULTS)/6_1_fill.sdc && \
 	  $(ORFS_STACKS) do-6_report do-gds && \
+	  klayout -b -r eco/m8_rules.drc -rd input=$(STACKS_RESULTS)/6_final.gds -rd report=$(STACKS)/m8.lyrdb \
+	    > $(STACKS)/m8.log 2>&1 && \
+	  python3 eco/m8_markers.py $(STACKS)/m8.lyrdb | tee -a $(STACKS)/plan.log && \
 	  for kind in odb gds def; do cp $(STACKS_RESULTS)/6_final.$$kind $(WORK)/final.$$kind || exit 1; done && \
 	  echo $$sum > $(STACKS)/inputs.sha; \
 	fi
@@ -283,6 +287,7 @@ ci: ci-signoff
 	! python3 eco/ir_feed_prune.py tests/cases/ir_feeds/plan.json tests/cases/ir_feeds/marker_beside.rpt --strict > /dev/null
 	! python3 eco/feed_points.py tests/cases/feed_points/release_1_straps.txt \
 	  --check signoff/magway_ilf.sources.toml > /dev/null
+	$(MAKE) --no-print-directory m8-cases
 	$(MAKE) --no-print-directory bench-lanes4
 	$(MAKE) --no-print-directory ci-flow BUILD=build/ci $(CI_PLACE)
 	$(MAKE) --no-print-directory check-feed-points CHECKS=build/ci/checks FEED_DB=build/ci/placed.odb
@@ -290,6 +295,23 @@ ci: ci-signoff
 	  SCAN_EN_SPEF= SCAN_EN_TREE=0
 	! $(MAKE) --no-print-directory check-scan-en CHECKS=build/ci/checks-bad SCAN_EN_DB=build/ci/placed.odb \
 	  SCAN_EN_SPEF= SCAN_EN_TREE=0 SCAN_EN_SDC=tests/cases/scan_en_hold/shift_clk_only.sdc > /dev/null
+
+# The stacks stage's M8 check on small layouts: it passes on a clean one and
+# fails on the two faults that run 024's stacks had
+# (the path is absolute: KLayout failed to save its report to a relative one)
+M8_CASES := $(CURDIR)/build/m8_cases
+
+.PHONY: m8-cases
+
+m8-cases:
+	$(PYTHON_EXE) tests/cases/m8_rules/cases.py $(M8_CASES)
+	for case in clean notch step; do \
+	  klayout -b -r eco/m8_rules.drc -rd input=$(M8_CASES)/$$case.gds -rd report=$(M8_CASES)/$$case.lyrdb \
+	    > $(M8_CASES)/$$case.log 2>&1 || exit 1; \
+	done
+	python3 eco/m8_markers.py $(M8_CASES)/clean.lyrdb
+	! python3 eco/m8_markers.py $(M8_CASES)/notch.lyrdb
+	! python3 eco/m8_markers.py $(M8_CASES)/step.lyrdb
 
 # ----------------------------------------------------------------------------
 # Project checks beside the sign-off command

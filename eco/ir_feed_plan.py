@@ -12,7 +12,10 @@ nearest M8 strap of the net, which is lengthened to reach it where needed
 (kind m8). Below M8 every new shape stays within 0.2 um, as the grid's own
 stack landings do. A stack is accepted only where every new
 shape keeps its layer's clearance from the routed wires and from the other
-net's supply shapes, so that no cell and no signal wire moves.
+net's supply shapes, so that no cell and no signal wire moves. On M8 it
+keeps the deck's spacing, which grows with its edges' lengths, from the
+net's own shapes too, unless it overlaps one with no short step in their
+outline.
 
 Writes the plan as JSON for eco/ir_feeds.tcl and prints a summary. Exits 1
 on a line of the DEF that it cannot read.
@@ -39,6 +42,58 @@ SPACING = {"M2": (18, 40), "M3": (18, 40), "M4": (24, 45), "M5": (24, 45), "M6":
            "M7": (32, 45), "M8": (40, 40)}
 CLEARANCE = {layer: (across, end) if layer in VERTICAL else (end, across)
              for layer, (across, end) in SPACING.items()}
+
+# New M8 shapes are short, and the M8 spacing of the sign-off deck depends
+# on the lengths of the edges at the gap (m8_spacing). A new M8 shape keeps
+# it from every M8 shape, of its own net too, since a gap of a few
+# nanometres between two shapes of one net is a notch. A shape of the net
+# that overlaps a new one must leave no step or stub shorter than M8_STEP
+# along the outline of the two (merges_cleanly), so that the outline has no
+# edge short enough to raise the spacing that its neighbours need. A bar may
+# stand out of its own strap by the minimum edge length (M8.L.1), since the
+# lengths of its edges there are kept with it and its neighbours keep the
+# spacing that they ask (bar_edges).
+M8_STEP = 80
+M8_BAR_STEP = 40
+M8_REACH = 80
+
+
+def m8_spacing(facing, lengths):
+    """Spacing that the deck's M8.S.1 to S.5 ask of a gap between two facing
+    edges (lengths 'facing'), beside rectangles with the edge lengths
+    'lengths': 40 nm, 46 nm where both facing edges are under 80 nm (S.2,
+    S.3), and 60 or 80 nm where an edge at the gap is 60 to 80 or 80 to 120
+    nm long (S.4, S.5). Every edge of both rectangles is counted for the
+    last two. M8.S.6 (120 nm where an edge is 120 to 500 nm long) is broken
+    by the kit's own blocks, as the grid's stacks break it, and is not kept."""
+    need = 40
+    if all(length < 80 for length in facing):
+        need = 46
+    if any(60 <= length < 80 for length in lengths):
+        need = 60
+    if any(80 <= length < 120 for length in lengths):
+        need = 80
+    return need
+
+
+def m8_clear(new, old, old_size, edges=()):
+    """True where two disjoint M8 rectangles keep the deck's spacing. The
+    deck measures between edges that face each other (projection), and the
+    old rectangle's facing edge is taken as long as that of the widest shape
+    of its net that overlaps it (old_size), since the deck sees them merged.
+    The part of it that stands out of that shape keeps its own edges, so
+    both sizes count for the spacing that edge lengths raise, with the
+    edges that a bar has where it stands out of its strap ('edges')."""
+    lengths = (new[2] - new[0], new[3] - new[1], old[2] - old[0], old[3] - old[1], old_size[0], old_size[1]) + tuple(edges)
+    if new[0] < old[2] and old[0] < new[2]:
+        need = m8_spacing((new[2] - new[0], old_size[0]), lengths)
+        if max(old[1] - new[3], new[1] - old[3]) < need:
+            return False
+    if new[1] < old[3] and old[1] < new[3]:
+        need = m8_spacing((new[3] - new[1], old_size[1]), lengths)
+        if max(old[0] - new[2], new[0] - old[2]) < need:
+            return False
+    return True
 
 CUT_LAYERS = {"V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"}
 ROUTING = ["M2", "M3", "M4", "M5", "M6", "M7", "M8"]
@@ -128,22 +183,73 @@ class Shapes:
         self.tiles = defaultdict(list)
         self.keep = None
 
-    def add(self, layer, net, box):
+    def add(self, layer, net, box, edges=()):
+        """'edges' are the lengths of outline edges that the box has once
+        merged with the strap that it joins (a stack's M8 bar)."""
         x0, y0, x1, y1 = box
         for tx in range(int(x0 // TILE), int(x1 // TILE) + 1):
             for ty in range(int(y0 // TILE), int(y1 // TILE) + 1):
                 if self.keep is None or (tx, ty) in self.keep:
-                    self.tiles[(layer, tx, ty)].append((x0, y0, x1, y1, net))
+                    self.tiles[(layer, tx, ty)].append((x0, y0, x1, y1, net, tuple(edges)))
 
-    def conflicts(self, layer, net, box, clearance):
+    def conflicts(self, layer, net, box, clearance, joined=None, edges=()):
+        """First shape within clearance of the box: of another net, or on M8
+        a shape of the net that does not merge cleanly with it. 'joined' is
+        the strap that the box joins, lengthened: shapes of the net inside
+        its y range are part of it, and a shape of the net that merges
+        cleanly with it is clear of the box too."""
         cx, cy = clearance
         x0, y0, x1, y1 = box[0] - cx, box[1] - cy, box[2] + cx, box[3] + cy
+        near = []
         for tx in range(int(x0 // TILE), int(x1 // TILE) + 1):
             for ty in range(int(y0 // TILE), int(y1 // TILE) + 1):
-                for sx0, sy0, sx1, sy1, other in self.tiles.get((layer, tx, ty), ()):
-                    if other != net and sx0 < x1 and sx1 > x0 and sy0 < y1 and sy1 > y0:
-                        return other
+                for shape in self.tiles.get((layer, tx, ty), ()):
+                    sx0, sy0, sx1, sy1, other, _ = shape
+                    if sx0 < x1 and sx1 > x0 and sy0 < y1 and sy1 > y0:
+                        if layer != "M8" and other != net:
+                            return other
+                        near.append(shape)
+        if layer != "M8":
+            return None
+        for sx0, sy0, sx1, sy1, other, old_edges in near:
+            if joined and other == net and joined[1] <= sy0 and sy1 <= joined[3]:
+                continue
+            old = (sx0, sy0, sx1, sy1)
+            overlaps = box[0] < sx1 and sx0 < box[2] and box[1] < sy1 and sy0 < box[3]
+            size = [sx1 - sx0, sy1 - sy0]
+            for tx0, ty0, tx1, ty1, owner, _ in near:
+                if owner == other and tx0 < sx1 and sx0 < tx1 and ty0 < sy1 and sy0 < ty1:
+                    size = [max(size[0], tx1 - tx0), max(size[1], ty1 - ty0)]
+            if not overlaps and m8_clear(box, old, size, edges + old_edges):
+                continue
+            if other != net:
+                return other
+            # A piece of the strap is clear of what merges with the whole
+            # strap; a bar or a pad is not
+            piece = joined and joined[1] <= box[1] and box[3] <= joined[3]
+            if not merges_cleanly(box, old) and not (piece and merges_cleanly(joined, old)):
+                return other
         return None
+
+
+def merges_cleanly(new, old, step=M8_STEP):
+    """True where two M8 rectangles of one net overlap and their outline has
+    no step shorter than 'step'. At each side, in each direction, their
+    edges must line up or lie 'step' apart, unless the inner edge is
+    covered by the other rectangle (a bar ending inside a strap)."""
+    if not (new[0] < old[2] and old[0] < new[2] and new[1] < old[3] and old[1] < new[3]):
+        return False
+    for axis in (0, 1):
+        across = 1 - axis
+        for side, inward in ((axis, 1), (axis + 2, -1)):
+            offset = abs(new[side] - old[side])
+            if offset == 0 or offset >= step:
+                continue
+            inner, outer = (new, old) if (new[side] - old[side]) * inward > 0 else (old, new)
+            if outer[across] <= inner[across] and inner[across + 2] <= outer[across + 2]:
+                continue
+            return False
+    return True
 
 
 def path_box(start, end, width, extension):
@@ -343,10 +449,19 @@ def open_ends(supply, reach):
     return ends
 
 
-def blocked_by(shapes, net, new, reasons):
-    """First new shape that lacks clearance, counted by layer."""
-    for layer, box in new:
-        if shapes.conflicts(layer, net, box, CLEARANCE[layer]) is not None:
+def bar_edges(bar, strap):
+    """Lengths of the vertical outline edges of an M8 bar where it stands out
+    of the strap that it joins."""
+    return tuple(length for length in (strap[1] - bar[1], bar[3] - strap[3]) if length > 0)
+
+
+def blocked_by(shapes, net, new, reasons, joined=None, edges=None):
+    """First new shape that lacks clearance, counted by layer. 'edges' maps
+    a shape's index to the lengths of its outline edges once merged."""
+    for index, (layer, box) in enumerate(new):
+        clearance = (M8_REACH, M8_REACH) if layer == "M8" else CLEARANCE[layer]
+        extra = (edges or {}).get(index, ())
+        if shapes.conflicts(layer, net, box, clearance, joined, extra) is not None:
             reasons[layer] += 1
             return layer
     return None
@@ -397,27 +512,43 @@ def plan(macros, supply, shapes, ends, halo):
                     continue
                 between = any(min(centre, y) < (other[1] + other[3]) // 2 < max(centre, y) for other in supply["VSS" if net == "VDD" else "VDD"]["M8"] if other[3] - other[1] >= 100 and other[0] < box[2] and other[2] > box[0])
                 if not between:
-                    straps.append((abs(centre - y), centre, box))
+                    # Of the strap's segments at that height, the one
+                    # nearest the end, so that a lengthening stays short
+                    reach = 0 if box[0] <= end <= box[2] else min(abs(end - box[0]), abs(end - box[2]))
+                    straps.append((abs(centre - y), reach, centre, box))
             straps.sort()
             inward = (end - outward * 100, end - outward * 2000)
             candidates = block_tracks(min(inward), max(inward))
             candidates.sort(key=lambda x: abs(x - end))
-            for _, centre, box in straps[:1]:
+            for _, _, centre, box in straps[:1]:
                 for x, y4 in ((x, y4) for x in candidates for y4 in landings(y)):
                     new, y4, y6 = stack_shapes(x, y, centre, "m8", x, y4)
+                    bar = new[-1][1]
                     lengthen = None
+                    strap = tuple(box)
+                    checked = new
                     if not box[0] + 27 <= x <= box[2] - 27:
                         lengthen = (min(x - 27, box[0]), box[1], max(x + 27, box[2]), box[3])
+                        strap = lengthen
+                        # Only the strap's new piece is judged against the
+                        # shapes beside the strap
+                        piece = (x - 27, box[1], box[0], box[3]) if x - 27 < box[0] else (box[2], box[1], x + 27, box[3])
                         new = new + [("M8", lengthen)]
-                    if blocked_by(shapes, net, new, reasons) is None:
-                        choice = {"kind": "m8", "x": x, "top": centre, "strap": list(box),
+                        checked = checked + [("M8", piece)]
+                    if not merges_cleanly(bar, strap, M8_BAR_STEP):
+                        reasons["M8"] += 1
+                        continue
+                    stub = bar_edges(bar, strap)
+                    if blocked_by(shapes, net, checked, reasons, strap, {len(new) - 1 - (lengthen is not None): stub}) is None:
+                        choice = {"kind": "m8", "edges": stub, "x": x, "top": centre, "strap": list(box),
                                   "lengthen": list(lengthen) if lengthen else None, "shapes": new, "y4": y4, "y6": y6}
                         break
         if choice:
-            for layer, box in choice["shapes"]:
-                shapes.add(layer, net, box)
+            for index, (layer, box) in enumerate(choice["shapes"]):
+                bar = choice["kind"] == "m8" and layer == "M8" and index == len(choice["shapes"]) - 1 - (choice.get("lengthen") is not None)
+                shapes.add(layer, net, box, choice["edges"] if bar else ())
             feeds.append({"net": net, "y": y, "end": end, "side": side, "distance": entry["distance"],
-                          **{key: value for key, value in choice.items() if key != "shapes"}})
+                          **{key: value for key, value in choice.items() if key not in ("shapes", "edges")}})
         else:
             feeds.append({"net": net, "y": y, "end": end, "side": side, "distance": entry["distance"], "kind": None})
     return feeds, reasons
