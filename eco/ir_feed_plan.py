@@ -59,15 +59,16 @@ M8_REACH = 80
 
 
 def m8_spacing(facing, lengths):
-    """Spacing that the deck's M8.S.1 to S.5 ask of a gap between two facing
-    edges (lengths 'facing'), beside rectangles with the edge lengths
-    'lengths': 40 nm, 46 nm where both facing edges are under 80 nm (S.2,
-    S.3), and 60 or 80 nm where an edge at the gap is 60 to 80 or 80 to 120
-    nm long (S.4, S.5). Every edge of both rectangles is counted for the
-    last two. M8.S.6 (120 nm where an edge is 120 to 500 nm long) is broken
-    by the kit's own blocks, as the grid's stacks break it, and is not kept."""
+    """Spacing that the deck's M8.S.1 to S.5 ask of a gap between two edges
+    that face each other along 'facing' nm, beside rectangles with the edge
+    lengths 'lengths': 40 nm, 46 nm where they face along less than 80 nm
+    (the deck measures the facing parts of the edges, S.3), and 60 or 80 nm
+    where an edge at the gap is 60 to 80 or 80 to 120 nm long (S.4, S.5).
+    Every edge of both rectangles is counted for the last two. M8.S.6 (120
+    nm where an edge is 120 to 500 nm long) is broken by the kit's own
+    blocks, as the grid's stacks break it, and is not kept."""
     need = 40
-    if all(length < 80 for length in facing):
+    if facing < 80:
         need = 46
     if any(60 <= length < 80 for length in lengths):
         need = 60
@@ -76,21 +77,22 @@ def m8_spacing(facing, lengths):
     return need
 
 
-def m8_clear(new, old, old_size, edges=()):
+def m8_clear(new, old, merged, edges=()):
     """True where two disjoint M8 rectangles keep the deck's spacing. The
     deck measures between edges that face each other (projection), and the
-    old rectangle's facing edge is taken as long as that of the widest shape
-    of its net that overlaps it (old_size), since the deck sees them merged.
-    The part of it that stands out of that shape keeps its own edges, so
-    both sizes count for the spacing that edge lengths raise, with the
-    edges that a bar has where it stands out of its strap ('edges')."""
-    lengths = (new[2] - new[0], new[3] - new[1], old[2] - old[0], old[3] - old[1], old_size[0], old_size[1]) + tuple(edges)
+    old rectangle is taken with the shapes of its net that overlap it
+    ('merged', their bounding box), since the deck sees them merged. The
+    part of it that stands out of them keeps its own edges, so both sizes
+    count for the spacing that edge lengths raise, with the edges that a bar
+    has where it stands out of its strap ('edges')."""
+    lengths = (new[2] - new[0], new[3] - new[1], old[2] - old[0], old[3] - old[1],
+               merged[2] - merged[0], merged[3] - merged[1]) + tuple(edges)
     if new[0] < old[2] and old[0] < new[2]:
-        need = m8_spacing((new[2] - new[0], old_size[0]), lengths)
+        need = m8_spacing(min(new[2], merged[2]) - max(new[0], merged[0]), lengths)
         if max(old[1] - new[3], new[1] - old[3]) < need:
             return False
     if new[1] < old[3] and old[1] < new[3]:
-        need = m8_spacing((new[3] - new[1], old_size[1]), lengths)
+        need = m8_spacing(min(new[3], merged[3]) - max(new[1], merged[1]), lengths)
         if max(old[0] - new[2], new[0] - old[2]) < need:
             return False
     return True
@@ -216,11 +218,11 @@ class Shapes:
                 continue
             old = (sx0, sy0, sx1, sy1)
             overlaps = box[0] < sx1 and sx0 < box[2] and box[1] < sy1 and sy0 < box[3]
-            size = [sx1 - sx0, sy1 - sy0]
+            merged = [sx0, sy0, sx1, sy1]
             for tx0, ty0, tx1, ty1, owner, _ in near:
                 if owner == other and tx0 < sx1 and sx0 < tx1 and ty0 < sy1 and sy0 < ty1:
-                    size = [max(size[0], tx1 - tx0), max(size[1], ty1 - ty0)]
-            if not overlaps and m8_clear(box, old, size, edges + old_edges):
+                    merged = [min(merged[0], tx0), min(merged[1], ty0), max(merged[2], tx1), max(merged[3], ty1)]
+            if not overlaps and m8_clear(box, old, merged, edges + old_edges):
                 continue
             if other != net:
                 return other
