@@ -222,8 +222,8 @@ the six macros are scheduled ahead of the registers around them. The flow
 aims each pin 50 ps ahead of the ``clk`` register mean at FF with placement
 parasitics, and feeds it from the net of the ungated tree that comes nearest
 that aim, so the lead is what the nearest net gives. The released layout
-has a lead of 73.4 to 136.2 ps at SS and 47.0 to 83.5 ps at FF (run 021,
-:doc:`integration` section 4.1). The lead comes off the setup of every
+(release 2.0) has a lead of 60.2 to 136.6 ps at SS and 33.5 to 78.0 ps at
+FF (run 025, :doc:`integration` section 4.1). The lead comes off the setup of every
 register-to-SRAM path, and the SRAM read paths gain it.
 
 The port budgets count from the registers' mean clock arrival, so each
@@ -287,11 +287,11 @@ The top keeps at least 1.0% (7 mV) from its sources to the feed points, with
 both instances drawing at once.
 
 The block's share includes each M9 strap's own drop between feed points. A
-strap carries about 3.7 mA (118 mA of an instance over 32 straps of a net),
+strap carries about 3.5 mA (116 mA of an instance over 33 straps of a net),
 and M9 has about 0.24 ohm per um at 1.6 um. Fed from its two ends only, a
-209.5 um strap would drop about 23 mV at mid-span, more than the whole
+209.5 um strap would drop about 22 mV at mid-span, more than the whole
 share. Fed every 50 um, each span drops about 1.3 mV at its middle, which
-the block's 2.0% holds. The top's 1.0% must carry both instances, 236 mA a
+the block's 2.0% holds. The top's 1.0% must carry both instances, 232 mA a
 rail, so its grid from the sources to the feed points is at most about 30
 milliohms a rail.
 

@@ -51,9 +51,9 @@ The first review found the faults R1 to R10.
                    stacked 84 um macros with row halos             utilization
    R9    medium    Fakeram inputs need 50 ps of hold, about 2,900  Macro clock pins scheduled ahead of their           FF hold report after the
                    hold buffers with a balanced tree               registers, remaining hold buffers budgeted. The     clock tree (runs 010,
-                                                                   released layout's lead is 73.4 to 136.2 ps at SS    012, 013, 015 and 019),
-                                                                   and 47.0 to 83.5 ps at FF, and comes off the setup  ``make check-clock``
-                                                                   of every register-to-SRAM path                      (run 021)
+                                                                   released layout's lead is 60.2 to 136.6 ps at SS    012, 013, 015 and 019),
+                                                                   and 33.5 to 78.0 ps at FF, and comes off the setup  ``make check-clock``
+                                                                   of every register-to-SRAM path                      (run 025)
    R10   medium    2,048 filtered columns plus context need 2,056  A stripe as dealt, context included, is at most     ``wide``
                    columns of line buffer                          2,048 luma columns
    ====  ========  ==============================================  ==================================================  ========================

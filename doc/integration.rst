@@ -10,11 +10,13 @@ The decoder top instantiates Magway-ILF twice, once for each filter slice.
 Both instances use the same GDS, LEF, Liberty, netlist, SPEF and SDC views.
 This document gives what the top level must provide and what it can rely on.
 
-The views and figures below are those of release 2.0, built by run 024
-(``runs/024-release-2-0.rst``) with ``make views`` from an empty build
-folder on the RTL and flow of commit ``dcdda83``. Its outline, pins and
-supply straps differ from those of releases 1.0 and 1.1, whose figures are
-in the release notes of those releases and their runs' records.
+The views and figures below are those of release 2.0: the block that run
+024 (``runs/024-release-2-0.rst``) built with ``make views`` from an empty
+build folder on the RTL and flow of commit ``dcdda83``, with the supply
+stacks and views of run 025 (``runs/025-release-2-0-signoff.rst``), which
+change no cell, signal wire or pin. Its outline, pins and supply straps
+differ from those of releases 1.0 and 1.1, whose figures are in the release
+notes of those releases and their runs' records.
 
 1 Picture Delivery
 ==================
@@ -119,9 +121,9 @@ instance's origin, and no y puts both layers on the default tracks.
 ``make check-lef-placement`` reads the LEF view and checks both orientations
 at the first two points of the grid. The make variables
 ``TOP_TRACK_ORIGIN``, ``TOP_TRACK_PITCH``, ``INSTANCE_X``, ``INSTANCE_STEP``
-and ``INSTANCE_ORIENT`` describe another top level. On the LEF of run 024 the
+and ``INSTANCE_ORIENT`` describe another top level. On the LEF of run 025 the
 check passes, with 1,653 reserved tracks on top tracks in each orientation
-and none of the block's 25,797 M7 shapes within spacing of a top track. It
+and none of the block's 26,137 M7 shapes within spacing of a top track. It
 fails with ``INSTANCE_X=0.064``, one M7 track off the grid.
 
 3.4 Routing over the Block
@@ -136,7 +138,7 @@ and the gaps between them on M1 to M9 are not free for the top. The top
 therefore places routing blockages over each instance on M1 to M8, on M9
 beside the pin straps, and on M7 between the reserved tracks.
 
-The final DEF of run 024 has no M7 shape on a reserved track
+The final DEF of run 025 has no M7 shape on a reserved track
 (``make check-routed``, 4,704 M7 wires and vias).
 
 4 Clocks
@@ -152,16 +154,16 @@ each clock pin as a sink whose insertion delay is the mean below, at each
 corner.
 
 The figures were measured by ``make check-clock`` on the final database of
-run 024 (``final.odb``) with its extracted parasitics, one SPEF view a
+run 025 (``final.odb``) with its extracted parasitics, one SPEF view a
 corner (``views/magway_ilf.slow.spef`` and ``magway_ilf.fast.spef``). The
 two views rest on one set of extraction rules.
 
-.. table:: Clock insertion delay at the registers (run 024, routed, extracted)
+.. table:: Clock insertion delay at the registers (run 025, routed, extracted)
 
    ========  ======  ========  =========  ========  =========  =========
    Clock     Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Registers
    ========  ======  ========  =========  ========  =========  =========
-   ``clk``   SS      367.6     391.5      437.1     69.5       21,001
+   ``clk``   SS      367.6     391.5      437.1     69.4       21,001
    ``clk``   FF      229.1     252.7      296.3     67.2       21,001
    ``hclk``  SS      120.7     123.4      129.7     9.0        224
    ``hclk``  FF      72.2      75.2       80.6      8.4        224
@@ -171,7 +173,7 @@ The clock pins of the six SRAMs are scheduled ahead of the registers around
 them, so that the SRAM inputs get their hold time. Their lead on the ``clk``
 register mean, from the same run and check, is given below.
 
-.. table:: SRAM clock lead on the ``clk`` register mean (run 024, routed, extracted)
+.. table:: SRAM clock lead on the ``clk`` register mean (run 025, routed, extracted)
 
    =======================  =======  =======
    SRAM                     SS (ps)  FF (ps)
@@ -181,10 +183,10 @@ register mean, from the same run and check, is given below.
    ``u_lb_chroma1.u_sram``  124.2    70.1
    ``u_lb_luma0.u_sram``    109.5    60.2
    ``u_lb_luma1.u_sram``    115.4    66.4
-   ``u_lb_luma2.u_sram``    136.6    77.9
+   ``u_lb_luma2.u_sram``    136.6    78.0
    =======================  =======  =======
 
-The Liberty views of run 024 also carry clock-tree-path arcs on both clock
+The Liberty views of run 025 also carry clock-tree-path arcs on both clock
 pins, written by the timing-model generator. They do not agree with the
 table above (``clk`` at SS from 98.9 ps on the minimum arc to 290.3 ps on
 the maximum arc; at FF from 60.4 to 172.6 ps). A top-level tree that balances on those arcs
@@ -287,11 +289,11 @@ specified in :doc:`interface` section 6.
 
 Every register of the block is on one of 8 scan chains, and no chain crosses
 a clock domain. In mode ``shift`` both clocks run at 10 ns from their pins,
-and ``test_mode`` opens every clock gate. The chains of run 024, as the
+and ``test_mode`` opens every clock gate. The chains of run 025, as the
 project's shift check (``make check-scan``) traced them in its final
 database, are listed below.
 
-.. table:: Scan chains (run 024)
+.. table:: Scan chains (run 025)
 
    =========  =======  ===========  ==================================
    Chain      Clock    Registers    Ports
@@ -314,10 +316,10 @@ later run.
 
 The supply pins are M9 straps, 1.6 um wide, that run north-south over the
 height of the block from about 2.15 um to 211.69 um. They are listed below
-from the LEF of run 024, with centres measured from the instance's west
+from the LEF of run 025, with centres measured from the instance's west
 edge. An FS instance has them at the same x.
 
-.. table:: M9 supply pins (run 024)
+.. table:: M9 supply pins (run 025)
 
    =====  ======  ===============  ==========
    Net    Straps  First centre     Pitch
@@ -354,33 +356,30 @@ at the feed points of section 8.1 (:doc:`architecture` section 7). The
 block's own drop from the feed points is at most 2.0% on each rail, at the
 workload's power and the typical corner (0.7 V, 25 C). The top's drop from
 its sources to the feed points, with both instances drawing at once, must
-stay within what is left. Each instance draws 82.4 mW at that workload
-(run 023, estimate), about 118 mA on each rail.
+stay within what is left. Each instance draws 81.0 mW at that workload
+(run 025, estimate), about 116 mA on each rail.
 
-The block's share from release 1.1's sign-off IR check is given below, with
-release 1.0 read the same way, and what is left for the top.
+The block's share from release 2.0's sign-off IR check is given below, with
+what is left for the top.
 
-.. table:: Static IR drop per rail from the feed points (run 023, estimates)
+.. table:: Static IR drop per rail from the feed points (run 025, estimates)
 
-   =====  =================  =================  ======  ================
-   Rail   Release 1.0        Release 1.1        Share   Left for the top
-   =====  =================  =================  ======  ================
-   VDD    2.09% (14.6 mV)    1.59% (11.1 mV)    2.0%    1.41%
-   VSS    2.91% (20.4 mV)    1.69% (11.8 mV)    2.0%    1.31%
-   =====  =================  =================  ======  ================
+   =====  =================  ======  ================
+   Rail   Release 2.0        Share   Left for the top
+   =====  =================  ======  ================
+   VDD    1.51% (10.6 mV)    2.0%    1.49%
+   VSS    1.46% (10.2 mV)    2.0%    1.54%
+   =====  =================  ======  ================
 
-Release 1.0's figures with every M9 strap fed over its whole length, as its
-own sign-off reads them, are 2.06% (14.4 mV) on VDD and 2.77% (19.4 mV) on
-VSS (run 023). The worst points of release 1.0 lay at the west ends of two rail segments in the channels between SRAM
-columns, under the BUFx24 buffers that drive the SRAM clock pins, 8 to 9 um
-along the M1 and M2 rails from the nearest grid stack of the net. Release
-1.1 feeds those ends, and every other rail end that lies more than 4 um from
-a stack where a stack fits, with new via stacks to an M9 strap beyond the
-end or to the nearest M8 strap of the net. The supply pins, the pin shapes
-and the obstructions on M9 are those of release 1.0. No cell of either rail drops more than 1.8% in release 1.1. Its worst VDD
-point is a rail end at the core's east edge (x 313.8 um, y 66.15 um), 8.1
-um from its stack, where no stack fitted, and its worst VSS point lies under
-two clock-tree buffers at x 283.3 um, y 45.36 um, 1.7 um from a stack.
+Release 2.0 feeds every rail end that lies more than 4 um from a grid stack
+of its net, where a stack fits, with a via stack to an M9 strap beyond the
+end or to the nearest M8 strap segment of the net (1,723 stacks,
+``make stacks``). No cell of either rail drops more than 1.8%. The worst
+VDD point lies under the buffer that drives the clock pin of
+``u_lb_luma0.u_sram``, at x 38.3 um, y 153.63 um, and the worst VSS point
+under two clock-tree buffers at x 265.0 um, y 41.04 um. Releases 1.0 and 1.1
+read 2.09% and 1.59% on VDD and 2.91% and 1.69% on VSS from the same kind of
+feed points (run 023).
 
 The top keeps its drop from its sources to the feed points within the
 share left for it, with both instances drawing their power at once.

@@ -9,7 +9,8 @@ Magway-ILF Release 2.0
 Release 2.0 mends three faults of the RTL and one of the shift-mode
 constraints, and lays the block out again from the new RTL with the flow of
 release 1.0 and the supply stacks of release 1.1 as a stage of it. The
-layout is that of run 024 (``runs/024-release-2-0.rst``).
+block is that of run 024 (``runs/024-release-2-0.rst``), with the supply
+stacks of run 025 (``runs/025-release-2-0-signoff.rst``).
 
 1 Changes Against Release 1.1
 =============================
@@ -34,7 +35,20 @@ constraints of release 1.1 and passes on release 2.0.
    in mode ``shift`` and in the flow      ``hclk`` is checked and repaired
    Supply stacks in the flow              ``make stacks`` draws release 1.1's stacks on the  sign-off ``frozen``, ``ir``
                                           routed block, as a stage before the views          and the 2.0% goal
+   Feed points from the database          The IR check feeds every M9 strap of the wider     ``make check-feed-points``
+                                          outline (33 of VDD, where release 1.x has 32).
+                                          Their points were constants of run 015's
+                                          floorplan
+   M8 spacing of the supply stacks        The stacks keep the deck's M8 spacing from the     ``make m8-cases``, the
+                                          net's own shapes too, and the stage fails on any   stage's M8 check, sign-off
+                                          M8 marker on the whole block                       ``drc``
    =====================================  =================================================  ==============================
+
+The last two rows mend faults of the flow that the first full sign-off run
+of release 2.0 found (run 025). Their checks fail on run 024's final block:
+its feed points left the 33rd VDD strap unfed, and its stacks had 539 M8
+markers on the whole block, of which sign-off's deck found 52 in the
+windows that it read.
 
 The 3-lane classifier keeps its single search under its old names, and its
 logic is unchanged, but the synthesized netlist moves with the RTL's text, so
@@ -45,14 +59,14 @@ states six points that release 1.1 left open (:doc:`interface` sections 4.2,
 2 Verdict
 =========
 
-Release 2.0 is not signed off. Run 024 built its layout with ``make views``
-from an empty build folder, and the full ``signoff run
-signoff/magway_ilf.toml`` on it has not been run (``signoff/pending``). The
-eight sign-off timing checks on its routed block, ahead of the supply
-stacks, passed: setup +6.3 ps at SS and
-hold +6.7 ps at FF in mode ``func``, hold +6.7 ps at FF in mode ``shift``.
-Every own check passes on the final block (``runs/024-release-2-0.rst``
-section 5).
+Release 2.0 is signed off: ``signoff run signoff/magway_ilf.toml --release``
+gave SIGNOFF PASS on the final block (run 025, ``runs/025-release-2-0-signoff.rst``),
+with 30 checks passed and the record within 2% of ``runs/signoff.csv``.
+The block is run 024's, built with ``make views`` from an empty build
+folder, with the supply stacks of run 025. Setup is met by +6.2 ps at SS
+and hold by +6.4 ps at FF in both modes; the static IR drop from the feed
+points is 1.51% on VDD and 1.46% on VSS (estimates). Every own check passes
+on the final block (``runs/025-release-2-0-signoff.rst`` section 7).
 
 3 Releases
 ==========
@@ -70,7 +84,7 @@ in the tree for that commit.
    1.0      ``c9a9a18``  ``make signoff``                                    SIGNOFF PASS (runs 022, 023)
    1.1      ``c2a79f0``  ``make signoff`` (release 1.0, then ``eco-ir``)     SIGNOFF FAIL on ``record``
                                                                              alone (run 023)
-   2.0      this commit  ``make signoff``                                    not run
+   2.0      this commit  ``make signoff``                                    SIGNOFF PASS (run 025)
    =======  ===========  ==================================================  ============================
 
 4 Known Test Weaknesses

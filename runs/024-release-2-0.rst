@@ -175,4 +175,6 @@ and 33.5 to 77.9 ps at FF (``check-clock``).
 
 The full ``signoff run signoff/magway_ilf.toml`` on the final block, with
 the frozen, IR, DRC and LVS checks, the goals and the record, and the
-``--record`` and ``--release`` runs, had not run at this record.
+``--record`` and ``--release`` runs, had not run at this record. Run 025
+(``runs/025-release-2-0-signoff.rst``) made them, drew the supply stacks
+again and signed the block off.

@@ -46,3 +46,6 @@ run,rtl,lanes,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area
 023-ir-eco,commit 5dd269e (frozen),3,release 1.1 ECO stage (1334 supply stacks; no cell or signal wire changed; IR 1.59% VDD and 1.69% VSS from the feed points),+1.6,0,+7.2,,0 markers beside the stacks,20692,137284,runs/023-ir-eco.rst
 024-release-2-0,commit dcdda83,3,make views from an empty build folder (release 2.0; ECO round; 1383 supply stacks),,,,0,0 markers,,125470 synthesized,runs/024-release-2-0.rst
 024-release-2-0,commit dcdda83,3,sign-off timing checks on the routed block (all eight pass; full run not done),+6.3,0,+6.7,,,,,runs/024-release-2-0.rst
+025-release-2-0-signoff,commit dcdda83 (block of run 024),3,record run on run 024's final block (figures written; SIGNOFF FAIL on drc alone),+6.2,0,+4.2,,52 M8 markers from the stacks (sign-off drc),20628,125464,runs/025-release-2-0-signoff.rst
+025-release-2-0-signoff,commit dcdda83 (block of run 024),3,stacks stage redrawn (1723 stacks; IR 1.51% VDD and 1.46% VSS from the feed points),,,,,0 M8 markers on the whole block,,,runs/025-release-2-0-signoff.rst
+025-release-2-0-signoff,commit dcdda83 (block of run 024),3,sign-off of release 2.0 (--release; SIGNOFF PASS; record within 2%),+6.2,0,+6.4,,0 (sign-off drc and routing),20628,125464,runs/025-release-2-0-signoff.rst

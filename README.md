@@ -7,37 +7,36 @@ the window register. It is hardened as one flat ASAP7 block, `magway_ilf`, with 
 for a compute clock of 943 ps at SS, 0.63 V, 100 C.
 
 Release 2.0 mends three RTL faults and the shift-mode check of `scan_en`, and lays the block out
-again (run 024). It is not signed off: its layout is built and passes sign-off's eight timing
-checks and every own check, and the full sign-off run has not been run on it. Release 1.0 (commit `c9a9a18`)
-is the last signed-off release.
+again: run 024 built it, and run 025 drew its supply stacks again and signed it off (SIGNOFF PASS).
 
-![Final block of release 2.0 (run 024): SRAMs at the west end, M5 to M7 wiring shown](doc/images/layout.png)
+![Final block of release 2.0 (run 025): SRAMs at the west end, M5 to M7 wiring shown](doc/images/layout.png)
 
 ## Targets and results
 
 Run 024 built release 2.0 with `make views` from an empty build folder (RTL and flow of commit
-`dcdda83`), in 4 hours 10 minutes (`runs/024-release-2-0.rst`). Its timing figures come from
-sign-off's timing checks (`--only timing`) on the routed block ahead of the supply stacks, which add
-no signal wire. All eight passed. Figures that run 024 has not measured are those of release 1.1 (run 023) and say
-so. Figures that rest on the SRAMs' typical-only timing views are estimates.
+`dcdda83`), in 4 hours 10 minutes (`runs/024-release-2-0.rst`). Run 025 drew the supply stacks on
+its routed block again with the stage of this commit and ran the full sign-off
+(`runs/025-release-2-0-signoff.rst`). The figures below come from that run
+(`signoff run signoff/magway_ilf.toml --release`) and the project's own checks on the same final
+block. Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target                               | Specified                 | Measured                                   | Source                         |
 |--------------------------------------|---------------------------|--------------------------------------------|--------------------------------|
-| Compute clock at SS, 0.63 V, 100 C   | 943 ps                    | met in both modes at SS and FF: setup +6.3 ps at SS, hold +6.7 ps at FF (release 1.0: +1.56 and +7.24 ps) | run 024 (sign-off slack, routed) |
-| Fabric clock                         | 2.5 ns                    | met                                        | run 024 (sign-off slack, routed) |
-| Static IR drop                       | 3% per rail, block and top together | not measured on release 2.0; release 1.1: 1.59% VDD, 1.69% VSS from the feed points (estimates) | run 023 (sign-off ir) |
-| Block's IR-drop share                | at most 2.0% per rail from the feed points | not measured on release 2.0; release 1.1: 1.59% VDD, 1.69% VSS | run 023 (sign-off goals) |
+| Compute clock at SS, 0.63 V, 100 C   | 943 ps                    | met in both modes at SS and FF: setup +6.2 ps at SS, hold +6.4 ps at FF (release 1.0: +1.56 and +7.24 ps) | run 025 (sign-off slack) |
+| Fabric clock                         | 2.5 ns                    | met                                        | run 025 (sign-off slack)       |
+| Static IR drop                       | 3% per rail, block and top together | 1.51% VDD, 1.46% VSS from the feed points, the block's part (estimates) | run 025 (sign-off ir) |
+| Block's IR-drop share                | at most 2.0% per rail from the feed points | 1.51% on the worse rail        | run 025 (sign-off goals)       |
 | Throughput (workload run)            | at least 3.0 Gsample/s    | 3.163 Gsample/s at 3 lanes; 4.242 Gsample/s for CDEF at 4 lanes (`make bench-lanes4`) | sign-off bench, this commit |
 | Latency, window register to east     | at most 10 cycles, equal  | 8 cycles for every beat of every format and component | `make latency-proof`, this commit |
 | Cells                                | about 125,000 (planned from the first synthesis; ceiling 250,000) | 125,470 synthesized, 136,524 standard cells routed (fill and taps aside) | run 024 |
-| Die area                             | at most 68,000 um2        | 67,621 um2 (316.224 x 213.840 um, 1.48:1)  | run 015 floorplan, kept since  |
-| Starting utilization                 | 52%                       | 52.0% at the floorplan                     | run 015 floorplan, kept since  |
-| SLVT share                           | at most 32% of cells      | 9.8% routed                                | run 024 (`make check-vt`)      |
-| Signal layers                        | M1 to M7, every third M7 track left to the top | no M7 shape on a reserved track in the routed DEF (4,704 M7 wires and vias) or the LEF view (25,797 M7 shapes), in N and FS on a 0.192 um grid | run 024 (`check-routed`, `check-lef-placement`) |
-| Power layers                         | M8 and M9                 | M9 straps (pins), M8 straps along the rows, 1,383 stacks on M2 to M8 | run 024 |
-| clk skew, functional registers       | at most 75 ps at SS (extracted) | 69.5 ps (367.6 to 437.1 ps)          | run 024 (`make check-clock`)   |
+| Die area                             | at most 68,000 um2        | 67,898 um2 (317.520 x 213.840 um, 1.48:1)  | run 024 floorplan              |
+| Starting utilization                 | 52%                       | 52.0% at the floorplan                     | run 024 floorplan              |
+| SLVT share                           | at most 32% of cells      | 9.8% routed                                | run 025 (`make check-vt`)      |
+| Signal layers                        | M1 to M7, every third M7 track left to the top | no M7 shape on a reserved track in the final DEF (4,704 M7 wires and vias) or the LEF view (26,137 M7 shapes), in N and FS on a 0.192 um grid | run 025 (`check-routed`, `check-lef-placement`) |
+| Power layers                         | M8 and M9                 | M9 straps (pins), M8 straps along the rows, 1,723 stacks on M2 to M8 | run 025 |
+| clk skew, functional registers       | at most 75 ps at SS (extracted) | 69.4 ps (367.6 to 437.1 ps)          | run 025 (`make check-clock`)   |
 | Global routing                       | no overflow before detailed routing | 0 on every layer                 | run 024                        |
-| Detailed routing                     | no violation              | 0 router markers; sign-off routing, drc and lvs not run on release 2.0 | run 024 |
+| Detailed routing                     | no violation              | 0 router markers; sign-off routing, drc and lvs pass | runs 024 and 025 |
 | Bench coverage                       | 90% lines and branches    | 99.7% lines, 99.5% branches                | sign-off coverage, this commit |
 | Mutants caught                       | 26 of 30, 14 of 20 control| 29 of 30, 19 of 20 (survivors 24 and 107)  | sign-off mutants, this commit  |
 
@@ -59,12 +58,17 @@ passes here (`doc/release_notes_2_0.rst`):
 - The hold of `scan_en` at the 224 `hclk` scan selects is checked in mode `shift` and repaired by
   the flow (`make check-scan-en`).
 
-Open:
-- The full `signoff run signoff/magway_ilf.toml` (about 95 minutes) on run 024's final block, then
-  `--record` and `--release` runs (`signoff/pending`). Frozen, IR and the 2.0% goal, DRC, LVS and
-  the record have not been judged on release 2.0.
-- The integration figures of `doc/integration.rst` (clock insertion, SRAM clock lead, scan chains,
-  IR drop) are those of releases 1.0 and 1.1. Run 024's own figures are in its record.
+Closed in the flow at this commit, found by the first full sign-off run of release 2.0 (run 025):
+
+- The IR check's feed points follow the database's M9 straps. Release 2.0's die is 1.296 um wider
+  and has 33 VDD straps, and the points of release 1.x's 32 had left one unfed
+  (`make check-feed-points`).
+- The supply stacks keep the deck's M8 spacing from their own net's shapes too, and the stacks
+  stage fails on any M8 marker on the whole block (`eco/m8_rules.drc`, `make m8-cases`). Run 024's
+  stacks had 539 M8 markers.
+
+Open: nothing in `signoff/pending`.
+
 - The locked limits set `ir_drop_pct` to 3.0, and a configuration that includes them cannot set the
   key again, so the 2.0% share is a goal on the same figure.
 
@@ -74,11 +78,12 @@ Releases:
 |---------|-----------|--------------------------------------------------|---------------------------------|
 | 1.0     | `c9a9a18` | `make signoff`                                   | SIGNOFF PASS (runs 022 and 023) |
 | 1.1     | `c2a79f0` | `make signoff` (release 1.0, then `make eco-ir`) | SIGNOFF FAIL on `record` alone (run 023); replaced by 2.0 |
-| 2.0     | this one  | `make signoff`                                   | timing checks pass on run 024; full run not run |
+| 2.0     | this one  | `make signoff`                                   | SIGNOFF PASS (run 025) |
 
 Release 1.1's ECO targets (`make eco-ir`, `make views-r11`, `make checks-r11`, `make signoff-r11`)
 run at commit `c2a79f0`. Its configuration `signoff/magway_ilf_r11.toml` stays in the tree for that
-commit and is outside the build and CI here. Its stack scripts in `eco/` are a stage of the flow
+commit, with the feed points of its 32 VDD straps (`signoff/magway_ilf_r11.sources.toml`), and is
+outside the build and CI here. Its stack scripts in `eco/` are a stage of the flow
 since release 2.0 (`make stacks`).
 
 Known test weaknesses: two mutants survive (24 and 107, release 1.0's 24 and 106), and no port-level
@@ -96,7 +101,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs sign-off's lock, design and bench checks with mutants and coverage, the latency proof, the
 routed-track and stack-check test cases, the feed-point check with the straps of release 1.x that
-must fail it, the 4-lane bench (`make bench-lanes4`), the flow through global placement, `signoff
+must fail it, the stacks stage's M8 check on small layouts (`make m8-cases`), the 4-lane bench (`make bench-lanes4`), the flow through global placement, `signoff
 run --early` on the placed database, the floorplan and scan check, the feed-point check on the
 placed database, and the `scan_en` hold check on the placed database with a shift SDC that must fail
 it.
@@ -121,7 +126,7 @@ result is missing; a stage that was cut off, detailed routing among them, starts
 beginning. Run 024 took 4 hours 10 minutes from an empty build folder to the views on a machine of
 15 cores and 47 GB of memory with a 40 GB swap file, of which detailed routing took 66 minutes
 (peak 49.0 GB, so a 48 GB machine needs swap for it), the ECO round 77 minutes and the supply
-stacks 11 minutes. A full `signoff run` took about 95 minutes in run 023.
+stacks 17 minutes (run 025). A full `signoff run` took 75 minutes in run 025.
 
 Tools that the project needs, as installed on the build machine: `signoff` (the project's
 sign-off), OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform, Yosys with `read_slang`,
