@@ -289,6 +289,7 @@ ci: ci-signoff
 	  --check signoff/magway_ilf.sources.toml > /dev/null
 	$(MAKE) --no-print-directory m8-cases
 	$(MAKE) --no-print-directory bench-lanes4
+	$(MAKE) --no-print-directory bench-faults
 	$(MAKE) --no-print-directory ci-flow BUILD=build/ci $(CI_PLACE)
 	$(MAKE) --no-print-directory check-feed-points CHECKS=build/ci/checks FEED_DB=build/ci/placed.odb
 	$(MAKE) --no-print-directory check-scan-en CHECKS=build/ci/checks SCAN_EN_DB=build/ci/placed.odb \

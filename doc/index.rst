@@ -22,3 +22,4 @@ video decoder, hardened as one flat ASAP7 block at 943 ps.
    release_notes
    release_notes_1_1
    release_notes_2_0
+   release_notes_2_1

@@ -84,7 +84,7 @@ in the tree for that commit.
    1.0      ``c9a9a18``  ``make signoff``                                    SIGNOFF PASS (runs 022, 023)
    1.1      ``c2a79f0``  ``make signoff`` (release 1.0, then ``eco-ir``)     SIGNOFF FAIL on ``record``
                                                                              alone (run 023)
-   2.0      this commit  ``make signoff``                                    SIGNOFF PASS (run 025)
+   2.0      ``16bfb51``  ``make signoff``                                    SIGNOFF PASS (run 025)
    =======  ===========  ==================================================  ============================
 
 4 Known Test Weaknesses

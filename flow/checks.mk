@@ -155,3 +155,37 @@ bench-lanes4:
 	  grep -v "^- " $(LANES4_DIR)/$$test.log | tail -n 1 | grep -qx "BENCH PASS" && [ $$status -eq 0 ] \
 	    || { echo "bench-lanes4: FAIL, +test=$$test"; exit 1; }; \
 	done; echo "bench-lanes4: PASS, $(LANES4_TESTS)"
+
+# Bench faults. Each patch in tests/cases/bench_faults is one fault that the
+# sign-off bench must catch: it is applied to a copy of the RTL, the bench is
+# built on the copy, and each run named on the patch's 'Tests:' line must end
+# in BENCH FAIL. A patch that does not apply, a build that fails or a run
+# that passes fails the target.
+FAULTS_DIR   ?= build/bench-faults
+FAULT_CASES  := $(sort $(wildcard tests/cases/bench_faults/*.patch))
+
+.PHONY: bench-faults
+
+bench-faults:
+	@test -n "$(FAULT_CASES)" || { echo "bench-faults: FAIL, no patch in tests/cases/bench_faults"; exit 1; }
+	@for case in $(FAULT_CASES); do \
+	  name=$$(basename $$case .patch); dir=$(FAULTS_DIR)/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	  patch -s -p1 -d $$dir --no-backup-if-mismatch < $$case \
+	    || { echo "bench-faults: FAIL, $$name does not apply"; exit 1; }; \
+	  tests=$$(sed -n 's/^Tests: *//p' $$case | tr ',' ' '); \
+	  test -n "$$tests" || { echo "bench-faults: FAIL, $$name names no test"; exit 1; }; \
+	  files=$$(for f in $(LATENCY_FILES); do case $$f in rtl/*) echo $$dir/$$f;; *) echo $$f;; esac; done); \
+	  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --x-initial unique --x-assign unique -j 2 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	    --Mdir $$dir/obj --top-module magway_ilf_tb -o bench \
+	    $(LATENCY_MODELS) $$files > $$dir/build.log 2>&1 \
+	    || { tail -n 20 $$dir/build.log; echo "bench-faults: FAIL, $$name does not build"; exit 1; }; \
+	  for test in $$tests; do \
+	    $$dir/obj/bench +verilator+seed+1 +test=$$test +period_ns=0.943 > $$dir/$$test.log 2>&1; \
+	    grep -E "^(ERROR|BENCH)" $$dir/$$test.log | head -n 4; \
+	    grep -q "^BENCH FAIL" $$dir/$$test.log \
+	      || { echo "bench-faults: FAIL, $$name passes +test=$$test"; exit 1; }; \
+	  done; \
+	  echo "bench-faults: $$name caught by $$tests"; \
+	done; echo "bench-faults: PASS, all $(words $(FAULT_CASES)) caught"

@@ -2044,6 +2044,22 @@ module magway_ilf_tb #(
         read_expect(12'h024, 32'h0, "unmapped offset");
         write_expect(REG_ID, 32'h0, OKAY, "ID");
         read_expect(REG_ID, ID_VALUE, "ID after a write");
+
+        // Staging read back: every bit of COEF_DATA0 to 3 is written high and
+        // then low, and the four registers hold different words at each read.
+        // Bits 127:120 reach no filter, so only this read shows them.
+        for (int round = 0; round < 2; round++) begin
+            logic [31:0] staged [4];
+            staged = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+            foreach (staged[i]) begin
+                if (round == 1)
+                    staged[i] = ~staged[i];
+                write_expect(REG_COEF_DATA0 + 12'(4 * i), staged[i], OKAY, "staging");
+            end
+            foreach (staged[i])
+                read_expect(REG_COEF_DATA0 + 12'(4 * i), staged[i],
+                            $sformatf("COEF_DATA%0d read back, round %0d", i, round));
+        end
         stop_on_error();
         play("alf_small", 0, "alf_small after refused writes");
 

@@ -8,6 +8,8 @@ for a compute clock of 943 ps at SS, 0.63 V, 100 C.
 
 Release 2.0 mends three RTL faults and the shift-mode check of `scan_en`, and lays the block out
 again: run 024 built it, and run 025 drew its supply stacks again and signed it off (SIGNOFF PASS).
+Release 2.1 adds a read-back of the coefficient staging registers to the bench and changes no
+RTL, constraint or flow file, so its block is release 2.0's (`doc/release_notes_2_1.rst`).
 
 ![Final block of release 2.0 (run 025): SRAMs at the west end, M5 to M7 wiring shown](doc/images/layout.png)
 
@@ -48,7 +50,14 @@ section 8.
 
 ## Status
 
-Closed in the RTL and constraints at this commit, each with a test that fails on release 1.1 and
+Closed in the bench at this commit (release 2.1):
+
+- A `COEF_DATA3` write that leaves staging bit 127 as it was fails `+test=coef_load`, which now
+  writes every staging bit high and low and reads the four registers back. Bits 127:120 reach no
+  filter, so only that read shows the fault. `make bench-faults` applies the fault as a patch to a
+  copy of the RTL and fails if the bench passes it (`tests/cases/bench_faults`).
+
+Closed in the RTL and constraints at release 2.0, each with a test that fails on release 1.1 and
 passes here (`doc/release_notes_2_0.rst`):
 
 - An SAO stream with `sao_ahead` set is filtered (`+test=sao_ahead`).
@@ -58,7 +67,7 @@ passes here (`doc/release_notes_2_0.rst`):
 - The hold of `scan_en` at the 224 `hclk` scan selects is checked in mode `shift` and repaired by
   the flow (`make check-scan-en`).
 
-Closed in the flow at this commit, found by the first full sign-off run of release 2.0 (run 025):
+Closed in the flow at release 2.0, found by the first full sign-off run of release 2.0 (run 025):
 
 - The IR check's feed points follow the database's M9 straps. Release 2.0's die is 1.296 um wider
   and has 33 VDD straps, and the points of release 1.x's 32 had left one unfed
@@ -69,6 +78,10 @@ Closed in the flow at this commit, found by the first full sign-off run of relea
 
 Open: nothing in `signoff/pending`.
 
+- A full `signoff run --release` of release 2.1 has not been run. Its bench part (lock, design,
+  bench, coverage, mutants) passed at this commit; the block and its layout figures are release
+  2.0's (run 025), and the new check has not run on the synthesized or final netlist.
+
 - The locked limits set `ir_drop_pct` to 3.0, and a configuration that includes them cannot set the
   key again, so the 2.0% share is a goal on the same figure.
 
@@ -78,7 +91,8 @@ Releases:
 |---------|-----------|--------------------------------------------------|---------------------------------|
 | 1.0     | `c9a9a18` | `make signoff`                                   | SIGNOFF PASS (runs 022 and 023) |
 | 1.1     | `c2a79f0` | `make signoff` (release 1.0, then `make eco-ir`) | SIGNOFF FAIL on `record` alone (run 023); replaced by 2.0 |
-| 2.0     | this one  | `make signoff`                                   | SIGNOFF PASS (run 025) |
+| 2.0     | `16bfb51` | `make signoff`                                   | SIGNOFF PASS (run 025) |
+| 2.1     | this one  | `make signoff` (block of release 2.0)            | bench part passed at this commit; full run not run |
 
 Release 1.1's ECO targets (`make eco-ir`, `make views-r11`, `make checks-r11`, `make signoff-r11`)
 run at commit `c2a79f0`. Its configuration `signoff/magway_ilf_r11.toml` stays in the tree for that
@@ -101,10 +115,11 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs sign-off's lock, design and bench checks with mutants and coverage, the latency proof, the
 routed-track and stack-check test cases, the feed-point check with the straps of release 1.x that
-must fail it, the stacks stage's M8 check on small layouts (`make m8-cases`), the 4-lane bench (`make bench-lanes4`), the flow through global placement, `signoff
-run --early` on the placed database, the floorplan and scan check, the feed-point check on the
-placed database, and the `scan_en` hold check on the placed database with a shift SDC that must fail
-it.
+must fail it, the stacks stage's M8 check on small layouts (`make m8-cases`), the 4-lane bench
+(`make bench-lanes4`), the bench on the faults of `tests/cases/bench_faults`, each of which must
+fail it (`make bench-faults`), the flow through global placement, `signoff run --early` on the
+placed database, the floorplan and scan check, the feed-point check on the placed database, and the
+`scan_en` hold check on the placed database with a shift SDC that must fail it.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS, the ECO round with its
 clock flavour step, the supply stacks (`make stacks`), the hand-off views, `signoff run
@@ -113,7 +128,7 @@ these fails.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
 `make eco`, `make stacks`, `make views`, `make model` (regenerates the test vectors from the
-reference model), `make latency-proof`, `make bench-lanes4`, `make check-scan-en`, `make
+reference model), `make latency-proof`, `make bench-lanes4`, `make bench-faults`, `make check-scan-en`, `make
 check-lef-placement`, `make check-feed-points` and `make feed-points` (compares and writes
 `signoff/magway_ilf.sources.toml` from the M9 straps of `FEED_DB`), `make formal-mutants`, `make stage-slack STAGE_RUN=NNN` and `make image`
 (needs Debian's xvfb; `IMAGE_DB`, `IMAGE_PNG` and `IMAGE_AREA` choose the database, the file and a
