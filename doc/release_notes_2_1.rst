@@ -31,7 +31,7 @@ is release 2.0's (:doc:`release_notes_2_0`).
 The one fault in ``tests/cases/bench_faults`` is ``coef_data3_bit127``: a
 ``COEF_DATA3`` write that leaves staging bit 127 as it was
 (``rtl/magway_regfile.sv`` line 317, ``coef_payload_data[126:96]`` for
-``[127:96]``). Bits 127:120 of a coefficient word reach no filter
+``[127:96]``). Bits 127:124 of a coefficient word reach no filter
 (:doc:`interface` section 5.3) and the store has no read port on the AHB
 side, so the read of ``COEF_DATA3`` is the only output that shows the fault.
 The run ``+test=coef_load`` ends in BENCH FAIL on it at this release, where

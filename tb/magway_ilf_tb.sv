@@ -2047,7 +2047,7 @@ module magway_ilf_tb #(
 
         // Staging read back: every bit of COEF_DATA0 to 3 is written high and
         // then low, and the four registers hold different words at each read.
-        // Bits 127:120 reach no filter, so only this read shows them.
+        // Bits 127:124 reach no filter, so only this read shows them.
         for (int round = 0; round < 2; round++) begin
             logic [31:0] staged [4];
             staged = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};

@@ -53,7 +53,7 @@ section 8.
 Closed in the bench at this commit (release 2.1):
 
 - A `COEF_DATA3` write that leaves staging bit 127 as it was fails `+test=coef_load`, which now
-  writes every staging bit high and low and reads the four registers back. Bits 127:120 reach no
+  writes every staging bit high and low and reads the four registers back. Bits 127:124 reach no
   filter, so only that read shows the fault. `make bench-faults` applies the fault as a patch to a
   copy of the RTL and fails if the bench passes it (`tests/cases/bench_faults`).
 
